@@ -20,7 +20,7 @@ package tsm_pkg;
   localparam int PAYLOAD_W     = 72;
   localparam int COUNT_W       = 32;
   localparam int WINDOW_W      = 32;
-  localparam int PERIOD_W      = 24;
+  localparam int PERIOD_W      = 11;
   localparam int SHIFT_W       = 5;
   localparam int REG_ADDR_W    = 8;
 
@@ -41,6 +41,10 @@ package tsm_pkg;
   localparam int PKT_KIND_BIT    = 74;
   localparam int PKT_LATE_BIT    = 73;
   localparam int PKT_CORR_BIT    = 72;
+
+  // Sync period limits
+  localparam int SYNC_PERIOD_RESET = 2000;
+  localparam int SYNC_PERIOD_MAX   = 2047;
 
   // Credits
   localparam int CAND_FIFO_DEPTH = 8;

@@ -1,0 +1,78 @@
+{
+  "top": "tsm_merger",
+  "files": [
+    "rtl/tsm_pkg.sv",
+    "rtl/tsm_time_compare.sv",
+    "rtl/tsm_release_select.sv",
+    "rtl/tsm_clock_gate.sv",
+    "rtl/tsm_candidate_fifo.sv",
+    "rtl/tsm_merger.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "trace_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "trace_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "tsm_tb",
+    "files": [
+      "rtl/tsm_apb_slave.sv",
+      "rtl/tsm_sync2.sv",
+      "rtl/tsm_register_block.sv",
+      "rtl/tsm_time_base.sv",
+      "rtl/tsm_regfile_128x64.sv",
+      "rtl/tsm_egress_buffer.sv",
+      "rtl/tsm_order_select.sv",
+      "rtl/tsm_sram_256x64.sv",
+      "rtl/tsm_write_buffer.sv",
+      "rtl/tsm_cluster_queues.sv",
+      "rtl/tsm_slice_counters.sv",
+      "rtl/tsm_time_corrector.sv",
+      "rtl/tsm_rate_multiplier.sv",
+      "rtl/tsm_flit_decoder.sv",
+      "rtl/tsm_skid_fifo.sv",
+      "rtl/tsm_slice_front.sv",
+      "rtl/tsm_slice.sv",
+      "rtl/tsm_ingress_port.sv",
+      "rtl/tsm_reset_sync.sv",
+      "rtl/tsm_top.sv",
+      "model/tsm_reference.sv",
+      "tb/tsm_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 30,
+    "instance": "dut.u_merger",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/tsm_reference.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/tsm_merger/config.mk",
+    "sdc": [
+      "constraints/tsm_merger.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,717 @@
+=====================================================================
+Trace timestamp synchronizer and merger: specification
+=====================================================================
+
+1 Design
+========
+
+The unit turns the delta-coded trace of 32 clusters into one stream of
+128-bit packets in global time order. Four ingress links carry eight clusters
+each. Every link ends in its own slice, which corrects each flit to global time
+and queues it per cluster. The merger takes the four slice streams and releases
+one packet a cycle to the egress port, oldest first. The top holds the 48-bit
+time base, the sync broadcast, the APB4 registers, the egress buffer and a
+register stage at every port. The trace clock runs at 900 MHz in ASAP7.
+
+1.1 Levels and instances
+------------------------
+
+The design has three levels, whose names are used unchanged in the RTL, the
+flow and the sign-off configurations. The table gives the instances and the
+first cell estimates.
+
+=================  ==============  ===================  ===========  ============================
+Level              Module          Instances            Own cells    Macros
+=================  ==============  ===================  ===========  ============================
+slice partition    ``tsm_slice``   ``u_slice0`` to      24,000       4 x ``fakeram_256x64``
+                                   ``u_slice3``
+merger partition   ``tsm_merger``  ``u_merger``         18,000       none
+top                ``tsm_top``                          10,000       2 x ``fakeregfile_128x64``
+=================  ==============  ===================  ===========  ============================
+
+Slice N serves ingress link N, and its ``slice_id`` input is tied to N at the
+top. Cluster ``c`` of slice ``s`` has the cluster number ``8 * s + c``.
+
+1.2 Data flow
+-------------
+
+A flit accepted at ``ingN_flit`` passes the top's ingress register and the
+slice's input register. In the slice it is corrected by its Hamming code,
+decoded, and given a global time by its cluster's accumulator. Markers end
+there and trim the cluster's rate. Every other flit becomes a packet and joins
+its cluster's queue, which holds two entries in flip-flops and 64 in SRAM. The
+slice's order select sends the oldest head to the merger, one a cycle, against
+credits. The merger holds a small FIFO per slice, picks the packet that is
+older than every other stream's bound, and sends it to the egress buffer in the
+top, again against credits. The egress buffer drives ``egr_pkt``.
+
+1.3 Units
+---------
+
+The units of each level are listed below with their main contents.
+
+==========  =========================  =================================================
+Level       Unit                       Contents
+==========  =========================  =================================================
+slice       ``tsm_slice_front``        skid FIFO, error correction and decode, rate
+                                       multiply, accumulators, pulse table, clamp,
+                                       packet format, the six slice counters
+slice       ``tsm_cluster_queues``     head entries, SRAM banks, write buffer, refill
+slice       ``tsm_order_select``       cluster bounds, ordered stream, merger credits
+merger      ``tsm_merger``             stream FIFOs, choose and advance, late rule,
+                                       newest released time, ``LATE_COUNT``
+top         ``tsm_top``                port registers, time base, sync, horizon,
+                                       APB4 slave, register bus, interrupt, egress
+                                       buffer
+==========  =========================  =================================================
+
+The front hands a finished entry to the queue side in a register
+(``entry_valid``, ``entry_cluster``, ``entry_pkt``), together with each
+cluster's ``last_time`` and ``started`` from the same edge. The queue side
+answers with ``cluster_ready``, which is set while a cluster has at least
+eight free entries. SRAMs, register files, clock gates and synchronizers are
+used only through the wrappers ``tsm_sram_256x64``, ``tsm_regfile_128x64``,
+``tsm_clock_gate``, ``tsm_sync2`` and ``tsm_reset_sync``.
+
+2 Pipeline and latency
+======================
+
+Latency is counted from the cycle in which a flit is accepted at the ingress
+pins (``ingN_valid`` and ``ingN_ready`` both 1) to the first cycle in which its
+packet shows ``egr_valid`` at the egress pins. The stages are allotted as
+follows.
+
+======================================================  ==========
+Stage                                                       Cycles
+======================================================  ==========
+top ingress register, slice input register                       2
+error correction and decode                                      1
+rate multiply (24 x 12)                                          2
+accumulate with forwarding, clamp, packet format                 1
+write into the head entries                                      1
+slice order select, slice output register                        2
+merger FIFO head register, select and release register           2
+egress buffer bypass, output register                            2
+total                                                           13
+data flit right behind a marker of its cluster          at most 16
+======================================================  ==========
+
+An empty skid FIFO is bypassed and adds no cycle. Every marker, whatever its
+outcome, holds the flits behind it on its link in the skid FIFO until its new
+rate can reach the multiplier, because its outcome is known only at the
+accumulate stage. The hold lasts at most three cycles.
+
+A packet takes at most 16 cycles without contention. Without contention means
+that every other cluster's bound is already past the packet's time and no other
+packet is queued ahead of it. Otherwise the packet also waits for the bounds,
+and with egress not stalled this wait ends at the latest when the horizon
+passes its time, that is ``SKEW_WINDOW`` cycles after its time. It then waits
+one cycle for each packet still ahead of it.
+
+3 Formats
+=========
+
+3.1 Flit
+--------
+
+A flit has 96 bits with the following fields. Bit i of ``ingN_flit`` is flit
+bit i.
+
+==========  =========  ============================================================
+Bits        Field      Meaning
+==========  =========  ============================================================
+[95:89]     check      Hamming code over bits [88:0] (section 3.2)
+[88:87]     kind       0 data, 1 overflow notice, 2 marker, 3 reserved
+[86:84]     cluster    cluster within the link
+[83:72]     delta      local cycles since the cluster's previous flit
+[71:0]      payload    trace record, which for a marker holds the local counter
+                       sampled at the pulse in [31:0] and the epoch in [33:32]
+==========  =========  ============================================================
+
+A reserved kind is handled as data, leaves as kind 1 and is counted in
+``RESERVED``.
+
+3.2 Hamming code
+----------------
+
+The code positions are numbered 1 to 96. Check bit j (j = 0 to 6) stands at
+position 2^j and is flit bit 89 + j. The data bits d[0] to d[88] are flit
+bits [88:0] and fill the positions that are not powers of two in increasing
+order, so d[0] is at position 3, d[1] at 5, d[2] at 6, d[3] at 7 and d[4] at 9.
+Check bit j is the XOR of the data bits whose position has bit j set.
+
+The receiver forms the 7-bit syndrome s as the XOR of the positions of all
+bits that are 1, so s[j] is check bit j XOR the data bits whose position has
+bit j set. A syndrome of 0 means no error. When s names a data position, that
+data bit is inverted. When s names a check position or a position from 97 to
+127, the data bits are used as received.
+
+Every flit with s not 0 sets its packet's corrected bit and is counted once in
+``CORRECTED``, markers included. Two errors in one flit are miscorrected, and
+the fabric's own link protection must prevent them.
+
+3.3 Packet
+----------
+
+A packet has 128 bits with the following fields. Markers never leave as
+packets.
+
+==========  ===============================================================
+Bits        Field
+==========  ===============================================================
+[127:80]    global time
+[79:75]     cluster number (8 * slice + cluster)
+[74]        kind (0 data, 1 overflow notice or reserved)
+[73]        late (section 6)
+[72]        corrected (the flit had a non-zero syndrome)
+[71:0]      payload, unchanged
+==========  ===============================================================
+
+4 Drift correction
+==================
+
+4.1 Cluster state and number formats
+------------------------------------
+
+Each slice keeps the following state for each of its eight clusters. All
+values are unsigned unless marked signed, and all arithmetic on times is
+modulo 2^48.
+
+=============  =====  ==========  ================================================
+Quantity       Bits   Format      Meaning
+=============  =====  ==========  ================================================
+acc              70   48.22       corrected time with 22 fraction bits
+R                24   2.22        global cycles per local cycle (0 to below 4)
+R * delta        36   14.22       product of R and a 12-bit delta
+e                48   signed      phase error p - m of a marker
+last_time        48   48.0        newest time given to the cluster
+cnt              32   32.0        local count rebuilt from the deltas
+started           1               a flit has arrived since reset or a load
+synced            1               set by case 2, cleared by reset, a load, case 4
+                                  and aging
+=============  =====  ==========  ================================================
+
+The sum ``acc + R * delta`` is taken modulo 2^70, so the integer part
+``acc[69:22]`` wraps with the time base. Every comparison of two times takes
+the sign of their 48-bit difference, and "a before b" means that ``a - b`` is
+negative. The maximum of two times is the later one in this sense.
+
+4.2 First flit
+--------------
+
+A cluster that has not started follows ``NOMINAL_RATE``. Its first flit of any
+kind starts it: ``started`` becomes 1, ``R`` takes the current
+``NOMINAL_RATE``, ``acc`` becomes ``{Tbc, 22'b0}``, ``last_time`` becomes
+``Tbc`` and ``cnt`` becomes the flit's delta. ``Tbc`` is the time base as seen
+by the slice at the accumulate stage (the slice's registered ``bcast_time``).
+The delta is not added to ``acc``. A first data, overflow or reserved flit gets
+the time ``Tbc``. A start does not count as synced.
+
+With the broadcast delay of section 10 and the slice's own input register,
+``Tbc`` is the time base of two cycles earlier. A first flit that waits neither
+in the skid FIFO nor behind a marker therefore gets the time ``Ta + 3``, where
+``Ta`` is the time base in the cycle in which it was accepted at the pins. Each
+cycle of waiting adds one.
+
+4.3 Data, overflow and reserved flits
+-------------------------------------
+
+For a started cluster each of these flits adds ``R * delta`` to ``acc`` and
+``delta`` to ``cnt`` (modulo 2^32). The raw time is ``acc[69:22]`` after the
+add. The flit's time is the raw time unless it is before ``last_time``, in
+which case the time is ``last_time`` and one clamp is counted in ``CLAMP``.
+``last_time`` then takes the flit's time, so times never decrease within a
+cluster.
+
+4.4 Markers
+-----------
+
+A cluster sends a marker at each sync pulse, with its local counter and the
+pulse's epoch. The marker's corrected time is ``m``, the integer part of
+``acc + R * delta``, or ``Tbc`` for a cluster that has not started.
+
+The pulse table of each slice has four entries indexed by epoch, each a 48-bit
+time and a valid bit. A pulse on the broadcast writes entry[epoch] with the
+pulse time and sets its valid bit. Reset and a load of the time base clear the
+valid bits. A marker reads ``p = entry[payload[33:32]]`` at the accumulate
+stage. When a pulse writes the entry in the same cycle, the marker reads the
+entry as it was before the write.
+
+A marker of a started cluster adds its delta to ``cnt`` first. Then the first
+of the following cases that applies decides the outcome. The rate step is
+``(e << 22) >>> GAIN_SHIFT`` with ``e = p - m`` as a signed 48-bit difference.
+
+====  ============================  =============  =============  =========  ======  ====================  =========
+Case  Condition                     acc            cnt            R          synced  last_time             Counted
+====  ============================  =============  =============  =========  ======  ====================  =========
+1     entry not valid               acc + R*delta  kept           kept       kept    max(last_time, m)     DISCARDED
+                                                                                     if synced, else kept
+2     valid, not synced             {p, 22'b0}     payload[31:0]  kept       1       kept                  none
+3     valid, synced, cnt differs    {p, 22'b0}     payload[31:0]  kept       kept    kept                  LOST
+      from payload[31:0]
+4     valid, synced, counts equal,  acc + R*delta  kept           kept       0       kept                  DISCARDED
+      \|e\| >= SYNC_PERIOD >> 1
+5     otherwise (accepted)          {p, 22'b0}     kept           R + step,  kept    max(last_time, m)     none
+                                                                  saturated
+====  ============================  =============  =============  =========  ======  ====================  =========
+
+Case 2 resynchronizes a cluster whatever its phase error. A cluster is not
+synced after reset, a load, a case 4 marker or aging, so the next marker with a
+valid entry sets its time again without trimming its rate. A count mismatch
+(case 3) means that flits were lost, so the time is set again and the rate is
+left alone. The rate step of case 5 is formed exactly, as a signed number with
+22 fraction bits, with the arithmetic shift rounding toward minus infinity.
+``R`` plus the step is saturated to the range 0 to 2^24 - 1. In case 5 ``|e|``
+is below 2^23, so the step stays below 2^45.
+
+For a cluster that has not started, the start of section 4.2 takes the place
+of the additions (``acc = {Tbc, 22'b0}``, ``cnt`` = delta, ``last_time`` =
+``Tbc``), ``m`` is ``Tbc``, and only cases 1 and 2 can apply. In case 2 its
+``last_time`` becomes ``p``.
+
+Markers advance ``last_time`` in cases 1 (when synced) and 5, so a cluster that
+sends only markers still moves its bound. A marker never counts a clamp.
+
+The phase error is computed in the accumulate stage and the rate update in the
+next stage. The new rate is forwarded into the multiplier, and the link is
+held only until it is there (section 2).
+
+4.5 Aging
+---------
+
+A stored time more than 2^46 cycles behind the time base is advanced. A
+cluster whose ``last_time`` is more than 2^46 cycles behind ``T`` (the slice's
+registered ``bcast_time``) gets ``last_time = T - 2^46`` and ``synced = 0``.
+Each slice checks its clusters one a cycle in turn, and a flit that updates the
+same cluster in that cycle takes precedence, so the check waits for its next
+turn. The merger checks its newest released time every cycle in the same way.
+Neither stored time is ever more than 2^46 + 8 cycles behind ``T``. Times held
+in queues are not aged.
+
+5 Ordering
+==========
+
+5.1 Cluster bound
+-----------------
+
+Every stream carries a bound, a time that no later packet of the stream will
+be before, late packets aside. The bound of a cluster is:
+
+* the time of its head, when a head entry is occupied
+* otherwise, while a refill is under way, the time of the last packet it sent
+* otherwise (queue empty), ``last_time``, raised to the horizon when the
+  horizon is valid and later than ``last_time``
+
+A cluster that has not started has the horizon as its bound, and no bound at
+all while the horizon is not valid. The clamp keeps every later time at or
+after ``last_time``, so the bound holds for flits still in the pipeline.
+
+5.2 Slice order
+---------------
+
+The slice sends at most one head a cycle, and only while it holds a merger
+credit. It sends the head whose ``(time, cluster)`` is before the
+``(bound, cluster)`` of every other cluster of the slice, comparing the
+cluster number when the times are equal. A late-flagged head is sent at once,
+ahead of the rest, and of several late-flagged heads the lowest cluster goes
+first.
+
+The slice's stream bound ``cand_bound`` is the least of its cluster bounds.
+``cand_bound_valid`` is 0 while any cluster has no bound. The bound is sent
+every cycle on the same registered path as the packets and is never ahead of
+them.
+
+5.3 Merger
+----------
+
+The merger's view of stream s's bound is the time of the packet at the head of
+its FIFO when the FIFO holds one, and otherwise the last ``cand_bound`` it
+received. Stream s's head is released when it is late-flagged, or when
+``(time_s, s)`` is before ``(bound_j, j)`` for every other stream j. A stream
+without a valid bound holds back everything except late packets. Several
+late-flagged heads leave one a cycle, lowest stream first, and ahead of an
+unflagged head. Unflagged packets of equal time therefore leave in ascending
+cluster number.
+
+The merger releases at most one packet a cycle and only with an egress credit.
+Choosing among the four heads, testing the rule and advancing the winner close
+in one cycle.
+
+Until every cluster has started or the horizon is valid, some stream has no
+valid bound, so only late packets can leave.
+
+5.4 Horizon
+-----------
+
+The horizon is ``T - SKEW_WINDOW``, computed once in the top and broadcast with
+the time base. It is valid while the number of cycles since reset or a load of
+``T`` is at least ``SKEW_WINDOW``. That number stops at 2^32 - 1, so it never
+wraps. A write to ``SKEW_WINDOW`` moves the horizon at once, and a larger value
+makes it not valid again until the count reaches it. The horizon is used only
+in the slices, as the lower limit of an empty cluster's bound and for the late
+rule at entry. The merger releases on bounds alone, because the bounds travel
+behind the packets and the horizon would overtake them.
+
+6 Late packets
+==============
+
+A packet is late in two cases:
+
+* It is before the horizon (horizon valid) at the packet format stage. The
+  slice sets bit 73 and counts it in ``BEYOND``.
+* It is unflagged and before the newest time released without the late flag.
+  The merger sets bit 73 as it releases it.
+
+Every late packet released, whichever unit flagged it, is counted in
+``LATE_COUNT`` and raises the late interrupt event. The newest released time is
+taken only from unflagged packets and only moves forward, so unflagged packets
+leave in time order. It is not valid after reset or a load, and until the first
+unflagged release nothing is late in the merger.
+
+7 Ordering protocol model
+=========================
+
+The ordering protocol models are in ``model/``, and their results follow.
+
+8 Queues and SRAM banking
+=========================
+
+Each cluster has ``HEAD_DEPTH`` = 2 head entries in flip-flops and 64 entries
+in SRAM, so it holds 66 packets. The four ``fakeram_256x64`` of a slice form
+two banks of 128 bits. Bank b consists of SRAM 2b (packet bits [63:0]) and
+SRAM 2b + 1 (bits [127:64]). Slot k (0 to 63) of cluster c lives in bank k[0]
+at address ``{c, k[5:1]}``, so a cluster's consecutive slots alternate banks.
+
+Each bank does one read or one write a cycle. A refill read goes first, because
+a waiting refill starves the merger while a waiting write only holds the link.
+A write that finds its bank busy waits in a two-entry write buffer. While the
+buffer is full, its oldest write takes its bank ahead of a refill, which waits
+one cycle, so the buffer never overflows. An entry in the write buffer counts
+as stored. A refill of a slot that is still in the write buffer takes the
+entry from the buffer. A packet goes straight into the head entries only when
+neither the SRAM nor the write buffer holds an entry of its cluster.
+
+The refill read is issued in the cycle of the pop, and its data arrives one
+cycle later. With two head entries the second one covers that cycle, so one
+cluster can drain at one packet a cycle. A single head entry would stay empty
+for the cycle of each refill and halve the rate, so ``HEAD_DEPTH`` is 2, or 3
+if trial synthesis calls for it, and never 1.
+
+The slice holds the link, keeping the next flit in the skid FIFO, while the
+next flit's cluster has fewer free entries than packets that can still be in
+flight (``cluster_ready`` is 0), or while a marker's rate is being written.
+Nothing is dropped.
+
+9 Merger FIFOs, credits and egress buffer
+=========================================
+
+The merger has a FIFO of ``CAND_FIFO_DEPTH`` = 8 packets for each slice. Each
+slice starts with eight credits after reset, spends one for each packet it
+sends, and gets one back from each pulse of ``cand_credit``, which the merger
+sends for every entry it frees.
+
+The egress buffer is a 128-entry FIFO in two ``fakeregfile_128x64`` (packet
+bits [63:0] and [127:64]) with a flip-flop output stage. It is bypassed when
+empty and sustains one packet a cycle, because the register files write and
+read in the same cycle. The merger starts with ``EGRESS_CREDITS`` = 128
+credits and gets one back from each ``rel_credit`` pulse, one for each entry
+freed, so the buffer holds at most 128 packets counting every stage. ``egr_pkt``
+holds its packet while ``egr_valid`` is 1 and ``egr_ready`` is 0.
+``egr_ready`` may reach the output stage's enable directly.
+
+10 Time base and sync
+=====================
+
+The time base ``T`` has 48 bits and counts every ``trace_clk`` cycle. It is 0
+after reset, and an APB load sets it. The sync counter restarts with ``T`` at
+reset and at a load, and a pulse is sent every ``SYNC_PERIOD`` cycles with the
+next epoch. The timing of ``sync_pulse`` and ``sync_epoch`` at the pins is
+given in section 4 of the ports and registers document.
+
+The top broadcasts the time base, the horizon, the pulses and the loads to
+every partition in the same cycle at their ports, with ``bcast_time`` one cycle
+behind ``T``. The broadcast signals are given in section 7.3 of the ports and
+registers document.
+
+A pulse's table entry can be read from the third cycle after the pulse cycle
+at the pins. A marker sampled at that pulse cannot be accepted at the pins
+before the next cycle, and it reaches the accumulate stage five cycles after
+its acceptance, so its entry is always written first.
+
+A load is accepted only while ingress is disabled and the unit is empty
+(section 3.5 of the ports and registers document). A load:
+
+* sets ``T`` and restarts the sync counter and epoch
+* clears ``started`` and ``synced`` of every cluster, so ``R`` follows
+  ``NOMINAL_RATE`` again
+* clears the valid bits of the pulse tables
+* clears the merger's newest released time
+* makes the horizon not valid for ``SKEW_WINDOW`` cycles
+
+Counters, interrupt state and configuration registers are kept.
+
+11 Clocks, resets and modes
+===========================
+
+11.1 Clocks
+-----------
+
+The unit has two clocks, asynchronous to each other.
+
+=============  =================  ===============  ======================================
+Clock          Period (func)      Period (shift)   Domain
+=============  =================  ===============  ======================================
+``trace_clk``  1.111 ns           10 ns            datapath, registers, every level
+``pclk``       10 ns              10 ns            APB slave and interrupt, top only
+=============  =================  ===============  ======================================
+
+The APB slave crosses into ``trace_clk`` by a four-phase request and
+acknowledge handshake through ``tsm_sync2`` synchronizers, and every register
+lives in the trace domain. ``irq`` is synchronized to ``pclk`` and driven from
+a ``pclk`` flip-flop.
+
+11.2 Resets
+-----------
+
+Each reset asserts asynchronously and releases through a two-flip-flop
+``tsm_reset_sync`` in its own domain. The partitions receive the synchronized
+trace reset from the top and use it as a synchronous reset (``trace_rst_n`` at
+their ports). No port accepts a transfer while the logic behind it is in reset.
+
+``trace_rst_n`` alone clears every trace-domain register. Every flit and packet
+in the unit is lost, the configuration registers return to their reset values,
+and the counters, ``IRQ_STATUS`` and ``IRQ_ENABLE`` are cleared, so ``irq``
+falls. SRAM and register-file contents are not cleared and are never read
+before they are written again. While it is asserted, ``ingN_ready``,
+``egr_valid`` and ``sync_pulse`` are 0, and every APB access completes with
+``apb_slverr`` because the ``pclk`` side sees the trace reset through a
+synchronizer. The ``pclk`` side keeps running.
+
+``presetn`` alone clears only the APB slave and the interrupt synchronizer.
+While it is asserted, ``apb_ready`` and ``irq`` are 0. Trace traffic, the
+registers and ``IRQ_STATUS`` are not affected.
+
+An access in flight when either reset asserts is abandoned. It completes with
+``apb_slverr`` if the APB side is still out of reset and is dropped otherwise.
+A write that is dropped this way may or may not have reached its register.
+
+The minimum lengths below are derived in section 14, with both clocks running.
+
+===============  ====================================================
+Reset            Minimum assertion
+===============  ====================================================
+``trace_rst_n``  64 ``trace_clk`` cycles and 4 ``pclk`` cycles
+``presetn``      4 ``pclk`` cycles and 8 ``trace_clk`` cycles
+===============  ====================================================
+
+After ``trace_rst_n`` is released, the time base restarts from 0 as given in
+section 4 of the ports and registers document. ``ingN_ready`` stays 0
+until software sets ``CTRL.INGRESS_EN``, so the first flit enters only after
+that write. An APB access that begins while the ``pclk`` side still sees the
+trace reset, up to 4 ``pclk`` cycles after the release, completes with
+``apb_slverr``. A later access is performed and sees the reset values. The
+trace side ignores a request that is already high at its release until it has
+seen it low once.
+
+After ``presetn`` is released, the slave leaves reset on the second rising
+edge of ``pclk``. An access that begins in the first cycle after the release is
+held with wait states until then and is performed normally. ``irq`` shows the
+trace-domain interrupt state again within 4 ``pclk`` cycles.
+
+11.3 Modes
+----------
+
+The unit has two modes.
+
+=========  ===========  =============  ==========================  ==========
+Mode       ``scan_en``  ``test_mode``  Clocks                      Use
+=========  ===========  =============  ==========================  ==========
+func       0            0              1.111 ns and 10 ns          operation
+shift      1            1              both 10 ns                  scan shift
+=========  ===========  =============  ==========================  ==========
+
+``test_mode`` bypasses the reset synchronizers and turns every clock gate on.
+Every flip-flop is a scan flip-flop except those of the reset synchronizers.
+Clock gates are the kit's ICG behind ``tsm_clock_gate``, and they are used
+only on wide register groups that load rarely. Each partition has four scan
+chains and the top has eight at its pins. A chain never mixes the two clocks.
+
+12 Floorplan
+============
+
+The outline is a rectangle of about 2:1 with its long edges north and south.
+It is set at RTL freeze from 53% utilization in the slices and 50% in the
+merger, and the first estimate is 370 x 185 um. The slices stand in two rows
+on either side of a central column, so every slice abuts a channel into the
+merger.
+
+::
+
+                 north: clocks, resets, APB, irq, sync, test
+   +------------------------------------------------------------+
+   | +-------------------+  +----------+  +-------------------+ |
+   | | u_slice1  R0      |  | control  |  | u_slice2  MY      | |
+   | +-------------------+  +----------+  +-------------------+ |
+   |   channel, ingress 1   | u_merger |    channel, ingress 2  |
+   | +-------------------+  |          |  +-------------------+ |
+   | | u_slice0  R0      |  +----------+  | u_slice3  MY      | |
+   | +-------------------+  | egress   |  +-------------------+ |
+   |                        | 2 x RF   |                        |
+   |   ingress registers    +----------+    ingress registers   |
+   +------------------------------------------------------------+
+   south: ingress 0 | ingress 1 | egress | ingress 2 | ingress 3
+
+Each slice is about 150 x 80 um, with its ingress pins on its south edge and
+its stream pins on its inner edge facing the merger. The east slices are
+mirrored (MY). Ingress 1 and 2 reach the north slices on M7 over the south
+slices, which leave M7 free, and their 98 wires turn in the middle channel.
+Inside a slice the four SRAMs (16.72 x 42 um, pins on the west edge on M4)
+stand along the north edge in two mirrored pairs. The pin edges of each pair
+face a shared gap of about 10 um that holds their address, data and hold
+buffers, about 87 x 42 um in all. The head entries and order select sit at the
+inner edge.
+
+The merger is about 44 x 120 um in the central column. Below it, the egress
+region holds the two register files and the egress port logic at the egress
+pins. Above it, the control region holds the APB slave, the time base and the
+sync logic under the north pins. Channels are at most 12 um wide.
+
+The south edge holds the five wide links in the fabric router's port order,
+west to east: ingress 0, ingress 1, egress, ingress 2, ingress 3, with 522 pins
+(four links of 98 and one of 130). The north edge holds the other 114 pins.
+
+The routing layers and the static IR-drop shares are as follows. The 3% limit
+per rail is shared out because the drops of the levels add, and each SRAM or
+register-file macro is taken at 3 mW.
+
+===========  ===============  ===============  ========  =============
+Level        Signal layers    Supply layers    Pins      IR-drop share
+===========  ===============  ===============  ========  =============
+partitions   M1 to M6         M5, M6           M6        1.0%
+top          M1 to M7         M7 to M9                   2.0%
+===========  ===============  ===============  ========  =============
+
+13 Timing plan
+==============
+
+Setup is closed at SS (0.63 V, 100 C) with 5% OCV, 33 ps setup uncertainty
+and scan flip-flops in place. Hold is closed at FF with 5 ps uncertainty. The
+data-net transition limit is 120 ps, at most 35% of each level's cells are
+SLVT, and hold buffers take under 10% of cell area.
+
+A stage of 1111 ps keeps 938 ps after 33 ps of uncertainty, 100 ps of scan
+flip-flop clock-to-output and 40 ps of setup. The 5% derate takes about 47 ps
+of that, which leaves about 890 ps of logic and wire, or 20 to 25 gate levels.
+A 48-bit compare takes about 150 ps and a 48-bit add 200 to 250 ps, so the
+24 x 12 multiply takes two stages.
+
+These loops must close in one cycle:
+
+* the merger's choose and advance
+* the slice's order select with its refill read
+* the accumulate with its forwarding and phase error
+* the rate update into the multiplier
+* the egress ready path, where ``egr_ready`` arrives 500 ps into the cycle
+  and leaves about 510 ps for the path into the output stage's enable.
+
+Each is kept to one comparison level where possible by holding pairwise order
+bits in registers.
+
+The port budgets are external delays at the top's pins, as in the following
+table.
+
+==============  ==============================  ===============
+Interface       Ports                           Budget
+==============  ==============================  ===============
+ingress 0 to 3  ``ingN_valid``, ``ingN_flit``   445 ps in
+ingress 0 to 3  ``ingN_ready``                  445 ps out
+egress          ``egr_ready``                   500 ps in
+egress          ``egr_valid``, ``egr_pkt``      500 ps out
+sync broadcast  ``sync_pulse``, ``sync_epoch``  610 ps out
+APB4            ``apb_*``                       5 ns in and out
+interrupt       ``irq``                         5 ns out
+==============  ==============================  ===============
+
+Every top port has a register at the top level next to its pin, and
+``ingN_ready`` and ``egr_valid`` leave from flip-flops. Every crossing between
+partitions is register to register, with the channel's wire given to the top.
+The SRAM views are typical only, so figures on SRAM paths are estimates.
+
+14 Main sizes and margins
+=========================
+
+Skid FIFO
+   The loop from the front's decision to stop back to its input holds four
+   registers: the flip-flop behind ``in_ready``, the top's ready register, the
+   top's ingress register and the slice's input register. Four flits can
+   therefore arrive from the cycle of the decision on. The skid FIFO has at
+   least four entries and lowers ready while fewer than four are free.
+
+Cluster ready
+   ``cluster_ready`` is checked at the decode stage. Up to six flits of one
+   cluster can be past that check (decode, two multiply stages, accumulate,
+   head write, and the register behind ``cluster_ready``), so eight free
+   entries are required, leaving two to spare.
+
+Queue
+   Eight clusters of 64 slots of 128 bits need 65,536 bits, which is exactly
+   four 256 x 64 SRAMs. Two head entries cover the one-cycle refill (section 8).
+
+Merger FIFO
+   A freed entry becomes a new packet in the FIFO after six register stages:
+   the merger's credit output, the slice's credit input, order select, the
+   slice's output register, the merger's input register and the FIFO write.
+   Six entries keep one slice at one packet a cycle, and 8 adds two cycles of
+   margin as a power of two.
+
+Egress buffer
+   The register file is 128 words deep, and two side by side give 128 entries
+   of 128 bits. This is far more than the credit loop of a few cycles needs,
+   so the buffer absorbs 128 cycles (142 ns) of ``egr_ready`` low before the
+   merger stops.
+
+Aging limit
+   A signed 48-bit difference is correct while two times are less than 2^47
+   cycles apart, which is 43.4 hours at 900 MHz. Stored times are kept within
+   2^46 + 8 cycles behind ``T``, while packet times and the horizon stay far
+   closer to ``T`` (``SKEW_WINDOW`` is below 2^32), so every difference stays
+   below 2^47.
+
+Latency
+   The stages of section 2 give 13 cycles. A marker holds the next flit for at
+   most three more, which gives the limit of 16.
+
+``trace_rst_n`` length
+   The trace side needs only a few edges. The synchronized reset passes the
+   partition's reset register before the clearing edge, and 64 cycles leave
+   wide margin for reset distribution. The ``pclk`` side must see the reset
+   through its two-flip-flop synchronizer and then abandon the access in
+   flight, which takes up to 3 ``pclk`` edges, so 4 ``pclk`` cycles are
+   required. At the functional periods 64 ``trace_clk`` cycles (71 ns) already
+   exceed 4 ``pclk`` cycles (40 ns).
+
+``presetn`` length
+   The ``pclk`` side clears at once and releases through two synchronizer
+   stages, and 4 ``pclk`` cycles cover these with margin. The trace side must
+   see the request fall through its synchronizer and lower its acknowledge
+   before the slave leaves reset, which takes 3 ``trace_clk`` edges, so 8
+   ``trace_clk`` cycles are required.
+
+15 Revision B0
+==============
+
+B0 is a timing ECO on each level's routed A0 database. It meets 10 ps hold
+uncertainty and a 90 ps data-net transition limit, with setup still met at
+both corners. The clock tree, pins, macros and partition placement stay
+frozen. At most 5% of a level's cells may be added or resized, no cell moves
+more than 2 um, no flip-flop is added, and the result stays equivalent to the
+frozen RTL.
+
+A0 is repaired with a 25% slew margin and 15 ps of hold margin. The slew
+margin brings A0's 120 ps limit to 90 ps, and the hold margin covers B0's
+10 ps uncertainty plus the 4 to 6 ps by which hold reads worse in flat timing.
+B0's changes therefore stay within 5% of each level's cells (1,200 cells in a
+slice). The A0 placement keeps its whitespace spread, so that hold buffers find
+room within 2 um. Each routed A0 database is measured before B0 starts, by
+counting nets over 90 ps and hold endpoints with under 10 ps of slack at FF
+against 5% of the level's cells.

@@ -1,0 +1,43 @@
+# ----------------------------------------------------------------------------
+# tsm_top.toml : sign-off configuration of the top level
+# ----------------------------------------------------------------------------
+include  = "signoff/tsm_top.limits.toml"
+design   = "designs/tsm_top.json"
+patience = 4
+
+[files]
+synth = "build/tsm_top/synth.v"
+odb   = "build/tsm_top/final.odb"
+gds   = "build/tsm_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/tsm_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tsm_top.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "tsm_slice"
+lef  = "build/tsm_slice/views/tsm_slice.lef"
+gds  = "build/tsm_slice/final.gds"
+lib  = { slow = "build/tsm_slice/views/tsm_slice_slow.lib", fast = "build/tsm_slice/views/tsm_slice_fast.lib" }
+
+[[macro]]
+name = "tsm_merger"
+lef  = "build/tsm_merger/views/tsm_merger.lef"
+gds  = "build/tsm_merger/final.gds"
+lib  = { slow = "build/tsm_merger/views/tsm_merger_slow.lib", fast = "build/tsm_merger/views/tsm_merger_fast.lib" }
