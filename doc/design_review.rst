@@ -145,3 +145,9 @@ table shows.
 |       | next period are stamped up to 976 cycles ahead,    |          |                                                    |                  |
 |       | and the clamp later gives many of them one time.   |          |                                                    |                  |
 +-------+----------------------------------------------------+----------+----------------------------------------------------+------------------+
+| R2.6  | SYNC_PERIOD has no upper limit. At 8000, a cluster |  medium  | SYNC_PERIOD is limited to 2047, so a cluster clock | bench run to be  |
+|       | that is idle for 5000 local cycles after a marker  |          | of up to twice the trace clock counts at most 4094 | named            |
+|       | sends a delta of 904, so its packet is stamped     |          | cycles between markers. A larger write is answered |                  |
+|       | 4096 cycles early, and a marker after a whole idle |          | with apb_slverr and ignored (ports and registers,  |                  |
+|       | period carries 3904 and is rejected.               |          | section 3.4).                                      |                  |
++-------+----------------------------------------------------+----------+----------------------------------------------------+------------------+

@@ -86,7 +86,7 @@ Word           Byte      Name              Access  Reset       Fields
                                                                [2] INGRESS_EN
 0x02           0x008     ``NOMINAL_RATE``  RW      0x400000    [23:0] rate, 2.22 unsigned
 0x03           0x00C     ``GAIN_SHIFT``    RW      0xC         [4:0] shift
-0x04           0x010     ``SYNC_PERIOD``   RW      0x1000      [23:0] period, 0 stops pulses
+0x04           0x010     ``SYNC_PERIOD``   RW      0x7D0       [10:0] period, 0 stops pulses
 0x05           0x014     ``SKEW_WINDOW``   RW      0x400       [31:0] window
 0x06           0x018     ``TIME_LOAD_LO``  RW      0x0         [31:0] staged T[31:0]
 0x07           0x01C     ``TIME_LOAD_HI``  RW      0x0         [15:0] staged T[47:32], a write
@@ -149,13 +149,16 @@ its phase error, shifted right arithmetically by ``GAIN_SHIFT`` in units of
 
 ``SYNC_PERIOD`` is the number of ``trace_clk`` cycles between sync pulses (0
 stops them). A marker whose phase error is ``SYNC_PERIOD >> 1`` or more in
-magnitude is discarded.
+magnitude is discarded. The largest period is 2047 cycles, so that a cluster
+clock of up to twice the ``trace_clk`` frequency counts at most 4094 cycles
+between markers and its 12-bit delta never wraps. A write of a larger value is
+answered with ``apb_slverr`` and leaves the register unchanged.
 
 ``SKEW_WINDOW`` sets the horizon to ``T - SKEW_WINDOW``. A write moves the
 horizon at once.
 
-The reset values give a rate of 1.0, a gain of 1/4096, a pulse every 4096
-cycles (4.55 us) and a window of 1024 cycles (1.14 us).
+The reset values give a rate of 1.0, a gain of 1/4096, a pulse every 2000
+cycles (2.22 us) and a window of 1024 cycles (1.14 us).
 
 3.5 Time base load and sample
 -----------------------------
@@ -235,7 +238,7 @@ epoch of the last pulse.
 A new ``SYNC_PERIOD`` applies from the next pulse on. The next pulse comes in
 the cycle in which the number of cycles since the previous pulse (or since
 reset or the load) reaches the new value, or in the cycle after the write if
-that number has already reached it. The number stops at 2^24 - 1, so it never
+that number has already reached it. The number stops at 2^11 - 1, so it never
 wraps. While P is 0 no pulse is sent.
 
 The slices take each pulse's time from the broadcast, so a marker sampled at a
@@ -345,7 +348,7 @@ Port                      Dir  Width  Description
 ``reg_rdata``             out     32  read data, 0 when not addressed
 ``reg_nominal_rate``      in      24  ``NOMINAL_RATE``
 ``reg_gain_shift``        in       5  ``GAIN_SHIFT``
-``reg_sync_period``       in      24  ``SYNC_PERIOD``
+``reg_sync_period``       in      11  ``SYNC_PERIOD``
 ``reg_idle``              out      1  no flit or packet in the slice
 ``evt_corrected``         out      1  one pulse for each corrected flit
 ``evt_reserved``          out      1  one pulse for each reserved flit

@@ -1,0 +1,102 @@
+// ----------------------------------------------------------------------------
+// tsm_skid_fifo.sv : ingress skid FIFO with empty bypass
+// ----------------------------------------------------------------------------
+module tsm_skid_fifo
+  import tsm_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  // Link side
+  input  logic                 in_valid,
+  input  logic [FLIT_W-1:0]    in_flit,
+  output logic                 in_ready,
+
+  // Decode side
+  output logic                 out_valid,
+  output logic [FLIT_W-1:0]    out_flit,
+  input  logic                 out_take,
+
+  output logic                 empty
+);
+
+  // Depth and threshold. A flit can still arrive in each of the four cycles
+  // after the one in which in_ready is computed low: the in_ready flop, the
+  // top's ready register at the pin, then the top's ingress register and the
+  // slice input register. in_ready therefore stays high only while four
+  // entries remain free after this cycle's push and pop, and four entries are
+  // enough to hold the flits under way.
+  localparam int DEPTH     = 4;
+  localparam int THRESHOLD = 4;
+  localparam int PTR_W     = 2;
+  localparam int FILL_W    = 3;
+
+  logic [FLIT_W-1:0]         slot [DEPTH];
+  logic [PTR_W-1:0]          read_ptr;
+  logic [PTR_W-1:0]          write_ptr;
+  logic [FILL_W-1:0]         fill;
+  logic [FILL_W-1:0]         fill_next;
+  logic [FILL_W-1:0]         fill_take;
+  logic [FILL_W-1:0]         fill_hold;
+  logic                      ready_take;
+  logic                      ready_hold;
+  logic                      push;
+  logic                      pop;
+
+  // --------------------------------------------------------------------------
+  // Bypass and head
+  // --------------------------------------------------------------------------
+  assign empty     = fill == '0;
+  assign out_valid = in_valid | !empty;
+  assign out_flit  = empty ? in_flit : slot[read_ptr];
+
+  assign pop  = out_take & !empty;
+  assign push = in_valid & !(out_take & empty);
+
+  // --------------------------------------------------------------------------
+  // Storage
+  // --------------------------------------------------------------------------
+  // Every arriving flit is written at the write pointer, and only the pointer
+  // waits for the decode decision. A bypassed flit leaves the pointer where it
+  // is, so its copy is overwritten by the next arrival.
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      slot[write_ptr] <= in_flit;
+    end
+  end
+
+  // Next state for both outcomes of the decode decision, which arrives last
+  assign fill_take  = empty ? '0 : fill - 1'b1 + FILL_W'(in_valid);
+  assign fill_hold  = fill + FILL_W'(in_valid);
+  assign fill_next  = out_take ? fill_take : fill_hold;
+  assign ready_take = (FILL_W'(DEPTH) - fill_take) >= FILL_W'(THRESHOLD);
+  assign ready_hold = (FILL_W'(DEPTH) - fill_hold) >= FILL_W'(THRESHOLD);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_ptr  <= '0;
+      write_ptr <= '0;
+      fill      <= '0;
+      in_ready  <= 1'b0;
+    end else begin
+      if (pop) begin
+        read_ptr <= read_ptr + 1'b1;
+      end
+      if (push) begin
+        write_ptr <= write_ptr + 1'b1;
+      end
+      fill     <= fill_next;
+      in_ready <= out_take ? ready_take : ready_hold;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+  skid_no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+    !(push && !pop && fill == FILL_W'(DEPTH)));
+
+  skid_take_needs_flit : assert property (@(posedge clk) disable iff (!rst_n)
+    !out_take || out_valid);
+
+endmodule

@@ -1,0 +1,269 @@
+// ----------------------------------------------------------------------------
+// tsm_slice_front.sv : slice front end, flit to corrected queue entry
+// ----------------------------------------------------------------------------
+module tsm_slice_front
+  import tsm_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic [1:0]                        slice_id,
+
+  // Ingress from the slice input register
+  input  logic                              in_valid,
+  input  logic [FLIT_W-1:0]                 in_flit,
+  output logic                              in_ready,
+
+  // Time broadcast and configuration
+  input  logic [TIME_W-1:0]                 bcast_time,
+  input  logic [TIME_W-1:0]                 bcast_horizon,
+  input  logic                              bcast_horizon_valid,
+  input  logic                              bcast_pulse,
+  input  logic [1:0]                        bcast_epoch,
+  input  logic                              bcast_load,
+  input  logic [RATE_W-1:0]                 nominal_rate,
+  input  logic [SHIFT_W-1:0]                gain_shift,
+  input  logic [PERIOD_W-1:0]               sync_period,
+
+  // Entry to the cluster queues
+  output logic                              entry_valid,
+  output logic [2:0]                        entry_cluster,
+  output logic [PKT_W-1:0]                  entry_pkt,
+  output logic [CLUSTERS-1:0][TIME_W-1:0]   last_time,
+  output logic [CLUSTERS-1:0]               started,
+  input  logic [CLUSTERS-1:0]               cluster_ready,
+
+  // Register bus
+  input  logic [REG_ADDR_W-1:0]             reg_addr,
+  // A write of any value clears a counter, so the write data is not used.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]                       reg_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                              reg_write,
+  input  logic                              reg_read,
+  output logic [31:0]                       reg_rdata,
+
+  // Interrupt events
+  output logic                              evt_corrected,
+  output logic                              evt_reserved,
+  output logic                              evt_lost,
+  output logic                              evt_clamp,
+  output logic                              evt_discarded,
+
+  output logic                              front_idle
+);
+
+  localparam int PRODUCT_W = RATE_W + DELTA_W;
+
+  // Decode stage
+  logic                        head_valid;
+  logic [FLIT_W-1:0]           head_flit;
+  logic                        skid_empty;
+  logic [1:0]                  dec_kind;
+  logic [2:0]                  dec_cluster;
+  logic [DELTA_W-1:0]          dec_delta;
+  logic [PAYLOAD_W-1:0]        dec_payload;
+  logic                        dec_corrected;
+  logic [4:0]                  dec_field_fix;
+  logic [CLUSTERS-1:0]         marker_ahead;
+  logic [CLUSTERS-1:0]         packet_blocked;
+  logic [5:0]                  guess_blocked;
+  logic [5:0]                  guess_select;
+  logic                        dec_take;
+
+  // First multiply stage
+  logic                        mul1_valid;
+  logic [1:0]                  mul1_kind;
+  logic [2:0]                  mul1_cluster;
+  logic [DELTA_W-1:0]          mul1_delta;
+  logic [PAYLOAD_W-1:0]        mul1_payload;
+  logic                        mul1_corrected;
+  logic [RATE_W-1:0]           mul1_rate;
+
+  // Second multiply stage
+  logic                        mul2_valid;
+  logic [1:0]                  mul2_kind;
+  logic [2:0]                  mul2_cluster;
+  logic [DELTA_W-1:0]          mul2_delta;
+  logic [PAYLOAD_W-1:0]        mul2_payload;
+  logic                        mul2_corrected;
+
+  // Accumulate stage
+  logic                        sum_valid;
+  logic [1:0]                  sum_kind;
+  logic [2:0]                  sum_cluster;
+  logic [CLUSTERS-1:0]         sum_select;
+  logic [DELTA_W-1:0]          sum_delta;
+  logic [PAYLOAD_W-1:0]        sum_payload;
+  logic                        sum_corrected;
+  logic [PRODUCT_W-1:0]        sum_product;
+
+  logic                        update_busy;
+  logic [SLICE_COUNTERS-1:0]   event_pulse;
+
+  // --------------------------------------------------------------------------
+  // Skid FIFO and decode
+  // --------------------------------------------------------------------------
+  tsm_skid_fifo u_skid (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (in_valid),
+    .in_flit   (in_flit),
+    .in_ready  (in_ready),
+    .out_valid (head_valid),
+    .out_flit  (head_flit),
+    .out_take  (dec_take),
+    .empty     (skid_empty)
+  );
+
+  tsm_flit_decoder u_decoder (
+    .flit      (head_flit),
+    .kind      (dec_kind),
+    .cluster   (dec_cluster),
+    .delta     (dec_delta),
+    .payload   (dec_payload),
+    .corrected (dec_corrected),
+    .field_fix (dec_field_fix)
+  );
+
+  // Rate forwarding hold. A flit waits while a marker of its cluster is
+  // ahead of the rate update stage, so that it reads the updated rate at the
+  // first multiply stage. Markers take no queue entry and skip the
+  // cluster_ready test.
+  always_comb begin
+    for (int c = 0; c < CLUSTERS; c++) begin
+      marker_ahead[c] = (mul1_valid & (mul1_kind == KIND_MARKER) & (mul1_cluster == 3'(c)))
+                      | (mul2_valid & (mul2_kind == KIND_MARKER) & (mul2_cluster == 3'(c)))
+                      | (sum_valid  & (sum_kind  == KIND_MARKER) & (sum_cluster  == 3'(c)));
+    end
+  end
+
+  assign packet_blocked = marker_ahead | ~cluster_ready;
+
+  // The hold is first evaluated for the received kind and cluster and for
+  // each single flip of those five bits, and the syndrome then picks one.
+  // This keeps the cluster lookup out of the path behind the Hamming decode.
+  always_comb begin
+    for (int k = 0; k < 6; k++) begin
+      logic [4:0] field;
+      field = head_flit[FLIT_CHECK_LSB-1:FLIT_CLUSTER_LSB];
+      if (k > 0) begin
+        field[k-1] = !field[k-1];
+      end
+      if (field[4:3] == KIND_MARKER) begin
+        guess_blocked[k] = marker_ahead[field[2:0]];
+      end else begin
+        guess_blocked[k] = packet_blocked[field[2:0]];
+      end
+    end
+  end
+
+  assign guess_select = {dec_field_fix, !(|dec_field_fix)};
+  assign dec_take     = head_valid & !(|(guess_blocked & guess_select));
+
+  // --------------------------------------------------------------------------
+  // Pipeline registers
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mul1_valid <= 1'b0;
+      mul2_valid <= 1'b0;
+      sum_valid  <= 1'b0;
+    end else begin
+      mul1_valid <= dec_take;
+      mul2_valid <= mul1_valid;
+      sum_valid  <= mul2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mul1_kind      <= dec_kind;
+    mul1_cluster   <= dec_cluster;
+    mul1_delta     <= dec_delta;
+    mul1_payload   <= dec_payload;
+    mul1_corrected <= dec_corrected;
+
+    mul2_kind      <= mul1_kind;
+    mul2_cluster   <= mul1_cluster;
+    mul2_delta     <= mul1_delta;
+    mul2_payload   <= mul1_payload;
+    mul2_corrected <= mul1_corrected;
+
+    sum_kind       <= mul2_kind;
+    sum_cluster    <= mul2_cluster;
+    sum_select     <= CLUSTERS'(1) << mul2_cluster;
+    sum_delta      <= mul2_delta;
+    sum_payload    <= mul2_payload;
+    sum_corrected  <= mul2_corrected;
+  end
+
+  // --------------------------------------------------------------------------
+  // Rate multiply
+  // --------------------------------------------------------------------------
+  tsm_rate_multiplier u_multiplier (
+    .clk     (clk),
+    .rate    (mul1_rate),
+    .delta   (mul1_delta),
+    .product (sum_product)
+  );
+
+  // --------------------------------------------------------------------------
+  // Accumulate, markers and entry format
+  // --------------------------------------------------------------------------
+  tsm_time_corrector u_corrector (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .slice_id            (slice_id),
+    .bcast_time          (bcast_time),
+    .bcast_horizon       (bcast_horizon),
+    .bcast_horizon_valid (bcast_horizon_valid),
+    .bcast_pulse         (bcast_pulse),
+    .bcast_epoch         (bcast_epoch),
+    .bcast_load          (bcast_load),
+    .nominal_rate        (nominal_rate),
+    .gain_shift          (gain_shift),
+    .sync_period         (sync_period),
+    .rate_cluster        (mul1_cluster),
+    .rate                (mul1_rate),
+    .flit_valid          (sum_valid),
+    .flit_kind           (sum_kind),
+    .flit_cluster        (sum_cluster),
+    .flit_select         (sum_select),
+    .flit_delta          (sum_delta),
+    .flit_payload        (sum_payload),
+    .flit_corrected      (sum_corrected),
+    .flit_product        (sum_product),
+    .entry_valid         (entry_valid),
+    .entry_cluster       (entry_cluster),
+    .entry_pkt           (entry_pkt),
+    .last_time           (last_time),
+    .started             (started),
+    .event_pulse         (event_pulse),
+    .update_busy         (update_busy)
+  );
+
+  // --------------------------------------------------------------------------
+  // Counters and events
+  // --------------------------------------------------------------------------
+  tsm_slice_counters u_counters (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .slice_id    (slice_id),
+    .event_pulse (event_pulse),
+    .reg_addr    (reg_addr),
+    .reg_write   (reg_write),
+    .reg_read    (reg_read),
+    .reg_rdata   (reg_rdata)
+  );
+
+  assign evt_corrected = event_pulse[CNT_CORRECTED];
+  assign evt_reserved  = event_pulse[CNT_RESERVED];
+  assign evt_lost      = event_pulse[CNT_LOST];
+  assign evt_clamp     = event_pulse[CNT_CLAMP];
+  assign evt_discarded = event_pulse[CNT_DISCARDED];
+
+  // --------------------------------------------------------------------------
+  // Idle
+  // --------------------------------------------------------------------------
+  assign front_idle = skid_empty & !in_valid & !mul1_valid & !mul2_valid & !sum_valid & !update_busy & !entry_valid;
+
+endmodule
