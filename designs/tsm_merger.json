@@ -39,6 +39,7 @@
       "rtl/tsm_rate_multiplier.sv",
       "rtl/tsm_flit_decoder.sv",
       "rtl/tsm_skid_fifo.sv",
+      "rtl/tsm_flit_syndrome.sv",
       "rtl/tsm_slice_front.sv",
       "rtl/tsm_slice.sv",
       "rtl/tsm_ingress_port.sv",

@@ -15,13 +15,14 @@
     "rtl/tsm_order_select.sv",
     "rtl/tsm_sram_256x64.sv",
     "rtl/tsm_write_buffer.sv",
-    "rtl/tsm_clock_gate.sv",
     "rtl/tsm_cluster_queues.sv",
     "rtl/tsm_slice_counters.sv",
     "rtl/tsm_time_corrector.sv",
     "rtl/tsm_rate_multiplier.sv",
     "rtl/tsm_flit_decoder.sv",
+    "rtl/tsm_clock_gate.sv",
     "rtl/tsm_skid_fifo.sv",
+    "rtl/tsm_flit_syndrome.sv",
     "rtl/tsm_slice_front.sv",
     "rtl/tsm_slice.sv",
     "rtl/tsm_ingress_port.sv",

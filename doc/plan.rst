@@ -97,9 +97,10 @@ data flit right behind a marker of its cluster          at most 16
 ======================================================  ==========
 
 An empty skid FIFO is bypassed and adds no cycle. Every marker, whatever its
-outcome, holds the flits behind it on its link in the skid FIFO until its new
+outcome, holds the next flit of its own cluster in the skid FIFO until its new
 rate can reach the multiplier, because its outcome is known only at the
-accumulate stage. The hold lasts at most three cycles.
+accumulate stage. The hold lasts at most three cycles. Flits of other clusters
+are not held.
 
 A packet takes at most 16 cycles without contention. Without contention means
 that every other cluster's bound is already past the packet's time and no other
@@ -399,8 +400,9 @@ if trial synthesis calls for it, and never 1.
 
 The slice holds the link, keeping the next flit in the skid FIFO, while the
 next flit's cluster has fewer free entries than packets that can still be in
-flight (``cluster_ready`` is 0), or while a marker's rate is being written.
-Nothing is dropped.
+flight (``cluster_ready`` is 0), or while a marker of the same cluster is
+having its rate written. A marker takes no queue entry, so it is not held by
+``cluster_ready``. Nothing is dropped.
 
 9 Merger FIFOs, credits and egress buffer
 =========================================
@@ -478,8 +480,10 @@ Each reset asserts asynchronously and releases through a two-flip-flop
 trace reset from the top and use it as a synchronous reset (``trace_rst_n`` at
 their ports). No port accepts a transfer while the logic behind it is in reset.
 
-``trace_rst_n`` alone clears every trace-domain register. Every flit and packet
-in the unit is lost, the configuration registers return to their reset values,
+``trace_rst_n`` alone clears every trace-domain control and state register.
+Storage that is always written before it is read (FIFO slots, pipeline
+payloads, accumulators and pulse times behind their valid bits) is not cleared.
+Every flit and packet in the unit is lost, the configuration registers return to their reset values,
 and the counters, ``IRQ_STATUS`` and ``IRQ_ENABLE`` are cleared, so ``irq``
 falls. SRAM and register-file contents are not cleared and are never read
 before they are written again. While it is asserted, ``ingN_ready``,

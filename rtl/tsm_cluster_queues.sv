@@ -63,7 +63,7 @@ module tsm_cluster_queues
   logic [CLUSTERS-1:0]                 head_load;
   logic [CLUSTERS-1:0]                 next_load;
   logic [CLUSTERS-1:0]                 refill_to_next;
-  logic [CLUSTERS-1:0]                 refill_issue;
+  logic [CLUSTERS-1:0]                 refill_start;
   logic [CLUSTERS-1:0]                 head_valid_next;
   logic [CLUSTERS-1:0]                 next_valid_next;
 
@@ -72,7 +72,7 @@ module tsm_cluster_queues
   logic [CLUSTERS-1:0][5:0]            read_slot;
   logic [CLUSTERS-1:0]                 buffer_hit;
   logic [CLUSTERS-1:0]                 take;
-  logic [CLUSTERS-1:0]                 read_issue;
+  logic [CLUSTERS-1:0]                 read_start;
   logic [1:0]                          bank_read;
   logic [7:0]                          read_address;
   logic [PKT_W-1:0]                    taken_data;
@@ -101,7 +101,7 @@ module tsm_cluster_queues
       straight[c] = entry_match[c] & !stored_any[c] & !second_kept[c] & !(first_kept[c] & refill_pending_q[c]);
       store[c]    = entry_match[c] & !straight[c];
 
-      refill_issue[c] = pop[c] & stored_any[c];
+      refill_start[c] = pop[c] & stored_any[c];
     end
   end
 
@@ -166,7 +166,9 @@ module tsm_cluster_queues
   // --------------------------------------------------------------------------
   // Refill read
   // --------------------------------------------------------------------------
-  // The refill is issued in the cycle of the pop. A slot whose write still
+  // The refill read starts in the cycle of the pop, so a cluster with stored
+  // entries always has both head places taken or landing, and its head
+  // never empties while a refill is under way. A slot whose write still
   // waits in the buffer is taken from the buffer instead of the SRAM.
   always_comb begin
     for (int c = 0; c < CLUSTERS; c++) begin
@@ -178,9 +180,9 @@ module tsm_cluster_queues
     bank_read    = '0;
     read_address = '0;
     for (int c = 0; c < CLUSTERS; c++) begin
-      take[c]       = refill_issue[c] & buffer_hit[c];
-      read_issue[c] = refill_issue[c] & !buffer_hit[c];
-      if (read_issue[c]) begin
+      take[c]       = refill_start[c] & buffer_hit[c];
+      read_start[c] = refill_start[c] & !buffer_hit[c];
+      if (read_start[c]) begin
         bank_read[read_slot[c][0]] = 1'b1;
         read_address               = {3'(c), read_slot[c][5:1]};
       end
@@ -240,13 +242,12 @@ module tsm_cluster_queues
   // --------------------------------------------------------------------------
   // Cluster state
   // --------------------------------------------------------------------------
-  // With stored entries both head places are taken or landing, so the free
-  // count is the free SRAM slots and the ready test reduces to the stored
-  // count.
+  // Stored entries sit behind two full head places, so the free count is
+  // the free SRAM slots and the ready test needs the stored count alone.
   always_comb begin
     for (int c = 0; c < CLUSTERS; c++) begin
       write_pointer_next[c] = write_pointer_q[c] + POINTER_W'(store[c]);
-      read_pointer_next[c]  = read_pointer_q[c] + POINTER_W'(refill_issue[c]);
+      read_pointer_next[c]  = read_pointer_q[c] + POINTER_W'(refill_start[c]);
       stored_next[c]        = write_pointer_next[c] - read_pointer_next[c];
       ready_next[c]         = stored_next[c] <= POINTER_W'(READY_LIMIT);
     end
@@ -267,7 +268,7 @@ module tsm_cluster_queues
       next_valid_q         <= next_valid_next;
       write_pointer_q      <= write_pointer_next;
       read_pointer_q       <= read_pointer_next;
-      refill_pending_q     <= refill_issue;
+      refill_pending_q     <= refill_start;
       refill_from_buffer_q <= |take;
       refill_bank_q        <= bank_read[1];
       cluster_ready_q      <= ready_next;
@@ -285,24 +286,31 @@ module tsm_cluster_queues
   // Assertions
   // --------------------------------------------------------------------------
   // The head update is written for two head entries
-  assert property (@(posedge clk) HEAD_DEPTH == 2);
+  head_depth_two : assert property (@(posedge clk)
+    HEAD_DEPTH == 2);
 
   // At most one pop a cycle
-  assert property (@(posedge clk) disable iff (!rst_n) (pop & (pop - 1'b1)) == '0);
+  pop_single : assert property (@(posedge clk) disable iff (!rst_n)
+    (pop & (pop - 1'b1)) == '0);
 
   for (genvar c = 0; c < CLUSTERS; c++) begin : g_check
     // Pop only a present head that may read its refill
-    assert property (@(posedge clk) disable iff (!rst_n) pop[c] |-> head_valid_q[c] & !pop_blocked[c]);
+    pop_present : assert property (@(posedge clk) disable iff (!rst_n)
+      !pop[c] | (head_valid_q[c] & !pop_blocked[c]));
 
     // Heads fill from the front, and a refill lands behind a head
-    assert property (@(posedge clk) disable iff (!rst_n) (next_valid_q[c] | refill_pending_q[c]) |-> head_valid_q[c]);
-    assert property (@(posedge clk) disable iff (!rst_n) !(next_valid_q[c] & refill_pending_q[c]));
+    head_filled_first : assert property (@(posedge clk) disable iff (!rst_n)
+      !(next_valid_q[c] | refill_pending_q[c]) | head_valid_q[c]);
+    refill_has_place : assert property (@(posedge clk) disable iff (!rst_n)
+      !(next_valid_q[c] & refill_pending_q[c]));
 
     // Stored entries only behind full head places
-    assert property (@(posedge clk) disable iff (!rst_n) stored_any[c] |-> (next_valid_q[c] | refill_pending_q[c]));
+    stored_behind_heads : assert property (@(posedge clk) disable iff (!rst_n)
+      !stored_any[c] | next_valid_q[c] | refill_pending_q[c]);
 
     // No store into a full SRAM queue
-    assert property (@(posedge clk) disable iff (!rst_n) !(store[c] & (stored[c] == POINTER_W'(SRAM_SLOTS))));
+    store_has_slot : assert property (@(posedge clk) disable iff (!rst_n)
+      !(store[c] & (stored[c] == POINTER_W'(SRAM_SLOTS))));
   end
 
 endmodule

@@ -53,15 +53,14 @@ module tsm_order_select
 
   logic [PAIRS-1:0]                  order_q;
   logic [PAIRS-1:0]                  order_next;
-  logic [CLUSTERS-1:0][TIME_W-1:0]   idle_bound_q;
-  logic [CLUSTERS-1:0]               idle_bound_valid_q;
+  logic [CLUSTERS-1:0][TIME_W-1:0]   value_q;
+  logic [CLUSTERS-1:0]               value_valid_q;
   logic [CREDIT_W-1:0]               credits_q;
 
   logic [CLUSTERS-1:0][TIME_W-1:0]   head_time;
   logic [CLUSTERS-1:0]               head_late;
   logic [CLUSTERS-1:0][CLUSTERS-1:0] ahead;
   logic [CLUSTERS-1:0]               least;
-  logic [CLUSTERS-1:0]               bound_valid;
   logic                              all_bounds;
   logic [CLUSTERS-1:0]               candidate;
   logic [CLUSTERS-1:0]               late_candidate;
@@ -74,6 +73,7 @@ module tsm_order_select
   logic [CLUSTERS-1:0]               idle_next_valid;
   logic [CLUSTERS-1:0][TIME_W-1:0]   held_value;
   logic [CLUSTERS-1:0][TIME_W-1:0]   next_value;
+  logic [CLUSTERS-1:0]               next_value_valid;
 
   logic [PKT_W-1:0]                  send_pkt;
   logic [TIME_W-1:0]                 least_bound;
@@ -106,8 +106,7 @@ module tsm_order_select
     end
   end
 
-  assign bound_valid    = head_valid | idle_bound_valid_q;
-  assign all_bounds     = &bound_valid;
+  assign all_bounds     = &value_valid_q;
   assign candidate      = head_valid & ~pop_blocked;
   assign late_candidate = candidate & head_late;
   assign late_first     = late_candidate & (~late_candidate + 1'b1);
@@ -145,7 +144,9 @@ module tsm_order_select
 
   // The value a cluster shows next cycle depends on whether it is popped
   // now. The landing refill is the last choice, because its data arrives
-  // late from the SRAM.
+  // late from the SRAM. A popped cluster always has its next head in place
+  // or landing when it has stored entries, so the last packet sent is never
+  // needed as a bound.
   always_comb begin
     for (int c = 0; c < CLUSTERS; c++) begin
       if (pop[c] && next_valid[c]) begin
@@ -163,6 +164,8 @@ module tsm_order_select
       end else begin
         next_value[c] = held_value[c];
       end
+
+      next_value_valid[c] = (pop[c] ? (next_valid[c] | refill_pending[c]) : head_valid[c]) | entry_match[c] | idle_next_valid[c];
     end
   end
 
@@ -177,13 +180,13 @@ module tsm_order_select
   // --------------------------------------------------------------------------
   // Slice bound
   // --------------------------------------------------------------------------
-  // The least cluster is found from the same order bits, and its value is
-  // taken from the registers that those bits were computed from.
+  // The least cluster is found from the order bits, and its value is taken
+  // from the registers that those bits were computed from.
   always_comb begin
     least_bound = '0;
     for (int c = 0; c < CLUSTERS; c++) begin
       if (least[c]) begin
-        least_bound = least_bound | (head_valid[c] ? head_time[c] : idle_bound_q[c]);
+        least_bound = least_bound | value_q[c];
       end
     end
   end
@@ -196,16 +199,16 @@ module tsm_order_select
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       order_q            <= '1;
-      idle_bound_q       <= '0;
-      idle_bound_valid_q <= '0;
+      value_q            <= '0;
+      value_valid_q      <= '0;
       credits_q          <= CREDIT_W'(CAND_FIFO_DEPTH);
       cand_valid         <= 1'b0;
       cand_bound         <= '0;
       cand_bound_valid   <= 1'b0;
     end else begin
       order_q            <= order_next;
-      idle_bound_q       <= idle_next;
-      idle_bound_valid_q <= idle_next_valid;
+      value_q            <= next_value;
+      value_valid_q      <= next_value_valid;
       credits_q          <= credits_q + CREDIT_W'(credit_return) - CREDIT_W'(send);
       cand_valid         <= send;
       cand_bound         <= least_bound;
@@ -237,10 +240,13 @@ module tsm_order_select
   // Assertions
   // --------------------------------------------------------------------------
   // Credits stay within the merger FIFO depth
-  assert property (@(posedge clk) disable iff (!rst_n) credits_q <= CREDIT_W'(CAND_FIFO_DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) !(credit_return & (credits_q == CREDIT_W'(CAND_FIFO_DEPTH))));
+  credit_limit : assert property (@(posedge clk) disable iff (!rst_n)
+    credits_q <= CREDIT_W'(CAND_FIFO_DEPTH));
+  credit_return_owed : assert property (@(posedge clk) disable iff (!rst_n)
+    !(credit_return & (credits_q == CREDIT_W'(CAND_FIFO_DEPTH))));
 
   // With every bound valid, exactly one cluster is least
-  assert property (@(posedge clk) disable iff (!rst_n) all_bounds |-> ((least != '0) & ((least & (least - 1'b1)) == '0)));
+  least_single : assert property (@(posedge clk) disable iff (!rst_n)
+    !all_bounds | ((least != '0) & ((least & (least - 1'b1)) == '0)));
 
 endmodule

@@ -4,20 +4,23 @@
 module tsm_skid_fifo
   import tsm_pkg::*;
 (
-  input  logic                 clk,
-  input  logic                 rst_n,
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                test_mode,
 
   // Link side
-  input  logic                 in_valid,
-  input  logic [FLIT_W-1:0]    in_flit,
-  output logic                 in_ready,
+  input  logic                                in_valid,
+  input  logic [FLIT_CHECK_LSB-1:0]           in_data,
+  input  logic [FLIT_W-FLIT_CHECK_LSB-1:0]    in_syndrome,
+  output logic                                in_ready,
 
   // Decode side
-  output logic                 out_valid,
-  output logic [FLIT_W-1:0]    out_flit,
-  input  logic                 out_take,
+  output logic                                out_valid,
+  output logic [FLIT_CHECK_LSB-1:0]           out_data,
+  output logic [FLIT_W-FLIT_CHECK_LSB-1:0]    out_syndrome,
+  input  logic                                out_take,
 
-  output logic                 empty
+  output logic                                empty
 );
 
   // Depth and threshold. A flit can still arrive in each of the four cycles
@@ -26,12 +29,14 @@ module tsm_skid_fifo
   // slice input register. in_ready therefore stays high only while four
   // entries remain free after this cycle's push and pop, and four entries are
   // enough to hold the flits under way.
+  localparam int CHECK_W   = FLIT_W - FLIT_CHECK_LSB;
   localparam int DEPTH     = 4;
   localparam int THRESHOLD = 4;
   localparam int PTR_W     = 2;
   localparam int FILL_W    = 3;
 
-  logic [FLIT_W-1:0]         slot [DEPTH];
+  logic [FLIT_CHECK_LSB-1:0] slot [DEPTH];
+  logic [CHECK_W-1:0]        slot_syndrome [DEPTH];
   logic [PTR_W-1:0]          read_ptr;
   logic [PTR_W-1:0]          write_ptr;
   logic [FILL_W-1:0]         fill;
@@ -46,9 +51,10 @@ module tsm_skid_fifo
   // --------------------------------------------------------------------------
   // Bypass and head
   // --------------------------------------------------------------------------
-  assign empty     = fill == '0;
-  assign out_valid = in_valid | !empty;
-  assign out_flit  = empty ? in_flit : slot[read_ptr];
+  assign empty        = fill == '0;
+  assign out_valid    = in_valid | !empty;
+  assign out_data     = empty ? in_data : slot[read_ptr];
+  assign out_syndrome = empty ? in_syndrome : slot_syndrome[read_ptr];
 
   assign pop  = out_take & !empty;
   assign push = in_valid & !(out_take & empty);
@@ -58,11 +64,28 @@ module tsm_skid_fifo
   // --------------------------------------------------------------------------
   // Every arriving flit is written at the write pointer, and only the pointer
   // waits for the decode decision. A bypassed flit leaves the pointer where it
-  // is, so its copy is overwritten by the next arrival.
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      slot[write_ptr] <= in_flit;
+  // is, so its copy is overwritten by the next arrival. The syndrome is formed
+  // before the FIFO and stored in place of the check bits, so that the decode
+  // stage does not wait for the head select.
+  for (genvar k = 0; k < DEPTH; k++) begin : g_slot
+    logic                       slot_clk;
+    logic [FLIT_CHECK_LSB-1:0]  data_q;
+    logic [CHECK_W-1:0]         syndrome_q;
+
+    tsm_clock_gate u_slot_gate (
+      .clk       (clk),
+      .enable    (in_valid && write_ptr == PTR_W'(k)),
+      .test_mode (test_mode),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      data_q     <= in_data;
+      syndrome_q <= in_syndrome;
     end
+
+    assign slot[k]          = data_q;
+    assign slot_syndrome[k] = syndrome_q;
   end
 
   // Next state for both outcomes of the decode decision, which arrives last

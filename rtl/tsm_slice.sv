@@ -177,7 +177,8 @@ module tsm_slice
     .evt_lost            (front_lost),
     .evt_clamp           (front_clamp),
     .evt_discarded       (front_discarded),
-    .front_idle          (front_idle)
+    .front_idle          (front_idle),
+    .test_mode           (test_mode)
   );
 
   // --------------------------------------------------------------------------

@@ -49,20 +49,25 @@ module tsm_slice_front
   output logic                              evt_clamp,
   output logic                              evt_discarded,
 
-  output logic                              front_idle
+  output logic                              front_idle,
+
+  input  logic                              test_mode
 );
 
   localparam int PRODUCT_W = RATE_W + DELTA_W;
+  localparam int CHECK_W   = FLIT_W - FLIT_CHECK_LSB;
+  localparam int FIELD_W   = FLIT_CHECK_LSB - PAYLOAD_W;
 
   // Decode stage
+  logic [CHECK_W-1:0]          in_syndrome;
   logic                        head_valid;
-  logic [FLIT_W-1:0]           head_flit;
+  logic [FLIT_CHECK_LSB-1:0]   head_data;
+  logic [CHECK_W-1:0]          head_syndrome;
   logic                        skid_empty;
+  logic [FIELD_W-1:0]          dec_fields;
   logic [1:0]                  dec_kind;
   logic [2:0]                  dec_cluster;
   logic [DELTA_W-1:0]          dec_delta;
-  logic [PAYLOAD_W-1:0]        dec_payload;
-  logic                        dec_corrected;
   logic [4:0]                  dec_field_fix;
   logic [CLUSTERS-1:0]         marker_ahead;
   logic [CLUSTERS-1:0]         packet_blocked;
@@ -74,15 +79,18 @@ module tsm_slice_front
   logic                        mul1_valid;
   logic [1:0]                  mul1_kind;
   logic [2:0]                  mul1_cluster;
+  logic [CLUSTERS-1:0]         mul1_select;
   logic [DELTA_W-1:0]          mul1_delta;
   logic [PAYLOAD_W-1:0]        mul1_payload;
-  logic                        mul1_corrected;
+  logic [CHECK_W-1:0]          mul1_syndrome;
+  logic [PAYLOAD_W-1:0]        mul1_fixed_payload;
   logic [RATE_W-1:0]           mul1_rate;
 
   // Second multiply stage
   logic                        mul2_valid;
   logic [1:0]                  mul2_kind;
   logic [2:0]                  mul2_cluster;
+  logic [CLUSTERS-1:0]         mul2_select;
   logic [DELTA_W-1:0]          mul2_delta;
   logic [PAYLOAD_W-1:0]        mul2_payload;
   logic                        mul2_corrected;
@@ -103,27 +111,41 @@ module tsm_slice_front
   // --------------------------------------------------------------------------
   // Skid FIFO and decode
   // --------------------------------------------------------------------------
-  tsm_skid_fifo u_skid (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (in_valid),
-    .in_flit   (in_flit),
-    .in_ready  (in_ready),
-    .out_valid (head_valid),
-    .out_flit  (head_flit),
-    .out_take  (dec_take),
-    .empty     (skid_empty)
+  tsm_flit_syndrome u_syndrome (
+    .flit     (in_flit),
+    .syndrome (in_syndrome)
   );
 
-  tsm_flit_decoder u_decoder (
-    .flit      (head_flit),
-    .kind      (dec_kind),
-    .cluster   (dec_cluster),
-    .delta     (dec_delta),
-    .payload   (dec_payload),
-    .corrected (dec_corrected),
-    .field_fix (dec_field_fix)
+  tsm_skid_fifo u_skid (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .in_valid     (in_valid),
+    .in_data      (in_flit[FLIT_CHECK_LSB-1:0]),
+    .in_syndrome  (in_syndrome),
+    .in_ready     (in_ready),
+    .out_valid    (head_valid),
+    .out_data     (head_data),
+    .out_syndrome (head_syndrome),
+    .out_take     (dec_take),
+    .empty        (skid_empty)
   );
+
+  // Kind, cluster and delta are corrected here. The payload is needed only at
+  // the accumulate stage, so it is corrected in the first multiply stage.
+  tsm_flit_decoder #(
+    .LSB   (PAYLOAD_W),
+    .WIDTH (FIELD_W)
+  ) u_field_decoder (
+    .data     (head_data[FLIT_CHECK_LSB-1:PAYLOAD_W]),
+    .syndrome (head_syndrome),
+    .fixed    (dec_fields)
+  );
+
+  assign dec_kind      = dec_fields[FLIT_CHECK_LSB-PAYLOAD_W-1:FLIT_KIND_LSB-PAYLOAD_W];
+  assign dec_cluster   = dec_fields[FLIT_KIND_LSB-PAYLOAD_W-1:FLIT_CLUSTER_LSB-PAYLOAD_W];
+  assign dec_delta     = dec_fields[FLIT_CLUSTER_LSB-PAYLOAD_W-1:0];
+  assign dec_field_fix = dec_fields[FIELD_W-1:FLIT_CLUSTER_LSB-PAYLOAD_W] ^ head_data[FLIT_CHECK_LSB-1:FLIT_CLUSTER_LSB];
 
   // Rate forwarding hold. A flit waits while a marker of its cluster is
   // ahead of the rate update stage, so that it reads the updated rate at the
@@ -131,9 +153,9 @@ module tsm_slice_front
   // cluster_ready test.
   always_comb begin
     for (int c = 0; c < CLUSTERS; c++) begin
-      marker_ahead[c] = (mul1_valid & (mul1_kind == KIND_MARKER) & (mul1_cluster == 3'(c)))
-                      | (mul2_valid & (mul2_kind == KIND_MARKER) & (mul2_cluster == 3'(c)))
-                      | (sum_valid  & (sum_kind  == KIND_MARKER) & (sum_cluster  == 3'(c)));
+      marker_ahead[c] = (mul1_valid & (mul1_kind == KIND_MARKER) & mul1_select[c])
+                      | (mul2_valid & (mul2_kind == KIND_MARKER) & mul2_select[c])
+                      | (sum_valid  & (sum_kind  == KIND_MARKER) & sum_select[c]);
     end
   end
 
@@ -145,7 +167,7 @@ module tsm_slice_front
   always_comb begin
     for (int k = 0; k < 6; k++) begin
       logic [4:0] field;
-      field = head_flit[FLIT_CHECK_LSB-1:FLIT_CLUSTER_LSB];
+      field = head_data[FLIT_CHECK_LSB-1:FLIT_CLUSTER_LSB];
       if (k > 0) begin
         field[k-1] = !field[k-1];
       end
@@ -178,23 +200,37 @@ module tsm_slice_front
   always_ff @(posedge clk) begin
     mul1_kind      <= dec_kind;
     mul1_cluster   <= dec_cluster;
+    mul1_select    <= CLUSTERS'(1) << dec_cluster;
     mul1_delta     <= dec_delta;
-    mul1_payload   <= dec_payload;
-    mul1_corrected <= dec_corrected;
+    mul1_payload   <= head_data[PAYLOAD_W-1:0];
+    mul1_syndrome  <= head_syndrome;
 
     mul2_kind      <= mul1_kind;
     mul2_cluster   <= mul1_cluster;
+    mul2_select    <= mul1_select;
     mul2_delta     <= mul1_delta;
-    mul2_payload   <= mul1_payload;
-    mul2_corrected <= mul1_corrected;
+    mul2_payload   <= mul1_fixed_payload;
+    mul2_corrected <= |mul1_syndrome;
 
     sum_kind       <= mul2_kind;
     sum_cluster    <= mul2_cluster;
-    sum_select     <= CLUSTERS'(1) << mul2_cluster;
+    sum_select     <= mul2_select;
     sum_delta      <= mul2_delta;
     sum_payload    <= mul2_payload;
     sum_corrected  <= mul2_corrected;
   end
+
+  // --------------------------------------------------------------------------
+  // Payload correction
+  // --------------------------------------------------------------------------
+  tsm_flit_decoder #(
+    .LSB   (0),
+    .WIDTH (PAYLOAD_W)
+  ) u_payload_decoder (
+    .data     (mul1_payload),
+    .syndrome (mul1_syndrome),
+    .fixed    (mul1_fixed_payload)
+  );
 
   // --------------------------------------------------------------------------
   // Rate multiply
@@ -212,6 +248,7 @@ module tsm_slice_front
   tsm_time_corrector u_corrector (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .test_mode           (test_mode),
     .slice_id            (slice_id),
     .bcast_time          (bcast_time),
     .bcast_horizon       (bcast_horizon),
@@ -222,8 +259,14 @@ module tsm_slice_front
     .nominal_rate        (nominal_rate),
     .gain_shift          (gain_shift),
     .sync_period         (sync_period),
-    .rate_cluster        (mul1_cluster),
+    .rate_valid          (mul1_valid),
+    .rate_select         (mul1_select),
     .rate                (mul1_rate),
+    .read_valid          (mul2_valid),
+    .read_select         (mul2_select),
+    .read_delta          (mul2_delta),
+    .read_epoch          (mul2_payload[33:32]),
+    .read_sample         (mul2_payload[COUNT_W-1:0]),
     .flit_valid          (sum_valid),
     .flit_kind           (sum_kind),
     .flit_cluster        (sum_cluster),

@@ -60,6 +60,14 @@ module tsm_top
   // ==========================================================================
   logic trace_sync_rst_n;
   logic apb_rst_n;
+  logic ing0_ready_q;
+  logic ing1_ready_q;
+  logic ing2_ready_q;
+  logic ing3_ready_q;
+  logic egr_valid_q;
+  logic sync_pulse_q;
+  logic apb_ready_q;
+  logic irq_q;
   logic partition_rst_n;
 
   tsm_reset_sync u_trace_reset_sync (
@@ -175,7 +183,7 @@ module tsm_top
     .rst_n          (trace_sync_rst_n),
     .ing_valid      (ing0_valid),
     .ing_flit       (ing0_flit),
-    .ing_ready      (ing0_ready),
+    .ing_ready      (ing0_ready_q),
     .slice_valid    (slice_ing_valid[0]),
     .slice_flit     (slice_ing_flit[0]),
     .slice_ready    (slice_ing_ready[0]),
@@ -187,7 +195,7 @@ module tsm_top
     .rst_n          (trace_sync_rst_n),
     .ing_valid      (ing1_valid),
     .ing_flit       (ing1_flit),
-    .ing_ready      (ing1_ready),
+    .ing_ready      (ing1_ready_q),
     .slice_valid    (slice_ing_valid[1]),
     .slice_flit     (slice_ing_flit[1]),
     .slice_ready    (slice_ing_ready[1]),
@@ -199,7 +207,7 @@ module tsm_top
     .rst_n          (trace_sync_rst_n),
     .ing_valid      (ing2_valid),
     .ing_flit       (ing2_flit),
-    .ing_ready      (ing2_ready),
+    .ing_ready      (ing2_ready_q),
     .slice_valid    (slice_ing_valid[2]),
     .slice_flit     (slice_ing_flit[2]),
     .slice_ready    (slice_ing_ready[2]),
@@ -211,7 +219,7 @@ module tsm_top
     .rst_n          (trace_sync_rst_n),
     .ing_valid      (ing3_valid),
     .ing_flit       (ing3_flit),
-    .ing_ready      (ing3_ready),
+    .ing_ready      (ing3_ready_q),
     .slice_valid    (slice_ing_valid[3]),
     .slice_flit     (slice_ing_flit[3]),
     .slice_ready    (slice_ing_ready[3]),
@@ -426,7 +434,7 @@ module tsm_top
     .rel_valid  (rel_valid),
     .rel_pkt    (rel_pkt),
     .rel_credit (rel_credit),
-    .egr_valid  (egr_valid),
+    .egr_valid  (egr_valid_q),
     .egr_pkt    (egr_pkt),
     .egr_ready  (egr_ready),
     .empty      (egress_empty)
@@ -443,7 +451,7 @@ module tsm_top
     .sync_period         (reg_sync_period),
     .skew_window         (skew_window),
     .time_now            (time_now),
-    .sync_pulse          (sync_pulse),
+    .sync_pulse          (sync_pulse_q),
     .sync_epoch          (sync_epoch),
     .bcast_time          (bcast_time),
     .bcast_horizon       (bcast_horizon),
@@ -522,7 +530,7 @@ module tsm_top
     .apb_wdata    (apb_wdata),
     .apb_strb     (apb_strb),
     .apb_rdata    (apb_rdata),
-    .apb_ready    (apb_ready),
+    .apb_ready    (apb_ready_q),
     .apb_slverr   (apb_slverr),
     .req          (req),
     .req_addr     (req_addr),
@@ -534,7 +542,22 @@ module tsm_top
     .ack_slverr   (ack_slverr),
     .trace_active (partition_rst_n),
     .irq_level    (irq_level),
-    .irq          (irq)
+    .irq          (irq_q)
   );
+
+  // ==========================================================================
+  // Handshake outputs in reset
+  // ==========================================================================
+  // Every flop but the synchronizers resets synchronously, so these outputs
+  // are also gated by the synchronizers' outputs, which clear asynchronously.
+  // No port then offers or accepts a transfer from the moment a reset asserts.
+  assign ing0_ready = ing0_ready_q & trace_sync_rst_n;
+  assign ing1_ready = ing1_ready_q & trace_sync_rst_n;
+  assign ing2_ready = ing2_ready_q & trace_sync_rst_n;
+  assign ing3_ready = ing3_ready_q & trace_sync_rst_n;
+  assign egr_valid  = egr_valid_q & trace_sync_rst_n;
+  assign sync_pulse = sync_pulse_q & trace_sync_rst_n;
+  assign apb_ready  = apb_ready_q & apb_rst_n;
+  assign irq        = irq_q & apb_rst_n;
 
 endmodule

@@ -162,19 +162,21 @@ module tsm_write_buffer
   // Assertions
   // --------------------------------------------------------------------------
   // No room is left for a push
-  assert property (@(posedge clk) disable iff (!rst_n) !(push & stay[0] & stay[1]));
+  push_has_room : assert property (@(posedge clk) disable iff (!rst_n)
+    !(push & stay[0] & stay[1]));
 
   // A read never reaches an address whose write is still buffered
   for (genvar b = 0; b < 2; b++) begin : g_read_check
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry_check
-      assert property (@(posedge clk) disable iff (!rst_n)
+      read_not_buffered : assert property (@(posedge clk) disable iff (!rst_n)
         !(bank_read[b] & valid_q[e] & (bank[e] == 1'(b)) & (address[e] == read_address)));
     end
   end
 
   // A take always finds its entry
   for (genvar c = 0; c < CLUSTERS; c++) begin : g_take_check
-    assert property (@(posedge clk) disable iff (!rst_n) take[c] |-> lookup_hit[c]);
+    take_hits : assert property (@(posedge clk) disable iff (!rst_n)
+      !take[c] | lookup_hit[c]);
   end
 
 endmodule
