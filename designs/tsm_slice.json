@@ -52,7 +52,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 30,
+    "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload"

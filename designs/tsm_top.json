@@ -64,9 +64,17 @@
       "tb"
     ],
     "data": [],
-    "seconds": 30,
+    "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=rate",
+      "+test=order",
+      "+test=ecc",
+      "+test=backpressure",
+      "+test=apb",
+      "+test=reset",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/plan.rst",

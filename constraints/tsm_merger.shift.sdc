@@ -1,0 +1,85 @@
+# ----------------------------------------------------------------------------
+# tsm_merger.shift.sdc : merger partition, scan shift mode
+# ----------------------------------------------------------------------------
+# Units: ps and fF (ASAP7 Liberty)
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+
+set period 10000
+create_clock -name trace_clk -period $period [get_ports trace_clk]
+set_clock_uncertainty -setup 33 [get_clocks trace_clk]
+set_clock_uncertainty -hold  5  [get_clocks trace_clk]
+
+# ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+
+# Shift mode: scan enable and test mode high, so that every flop shifts and
+# every clock gate is open
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+# The views for the top are written without drivers, because
+# write_timing_model would count the driving cell into every arc.
+if {![info exists ::env(FLOW_ABSTRACT)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 8 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Transition
+# ----------------------------------------------------------------------------
+
+set_max_transition 120 [current_design]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# The functional split holds in shift too: each side keeps 450 ps, and the
+# tester's slower clock goes to the top's channel.
+set inside   450
+set outside  [expr {$period - $inside}]
+set outer    [at_mean_arrival trace_clk]
+
+# Streams from the slices
+set streams [get_ports {cand*_valid cand*_pkt[*] cand*_bound[*] cand*_bound_valid}]
+set_input_delay  {*}$outer -max $outside $streams
+set_input_delay  {*}$outer -min 0        $streams
+set_output_delay {*}$outer -max $outside [get_ports cand*_credit]
+set_output_delay {*}$outer -min 0        [get_ports cand*_credit]
+
+# Release stream to the egress buffer
+set_output_delay {*}$outer -max $outside [get_ports {rel_valid rel_pkt[*]}]
+set_output_delay {*}$outer -min 0        [get_ports {rel_valid rel_pkt[*]}]
+set_input_delay  {*}$outer -max $outside [get_ports rel_credit]
+set_input_delay  {*}$outer -min 0        [get_ports rel_credit]
+
+# Time broadcast, register bus and the synchronized reset from the top
+set control [get_ports {trace_rst_n bcast_* reg_addr[*] reg_wdata[*] reg_write reg_read}]
+set_input_delay  {*}$outer -max $outside $control
+set_input_delay  {*}$outer -min 0        $control
+set_output_delay {*}$outer -max $outside [get_ports {reg_rdata[*] reg_idle evt_late}]
+set_output_delay {*}$outer -min 0        [get_ports {reg_rdata[*] reg_idle evt_late}]
+
+# Scan
+set_input_delay  {*}$outer -max $outside [get_ports {scan_in[*]}]
+set_input_delay  {*}$outer -min 0        [get_ports {scan_in[*]}]
+set_output_delay {*}$outer -max $outside [get_ports {scan_out[*]}]
+set_output_delay {*}$outer -min 0        [get_ports {scan_out[*]}]

@@ -1,0 +1,89 @@
+# ----------------------------------------------------------------------------
+# tsm_slice.shift.sdc : slice partition, scan shift mode
+# ----------------------------------------------------------------------------
+# Units: ps and fF (ASAP7 Liberty)
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+
+set period 10000
+create_clock -name trace_clk -period $period [get_ports trace_clk]
+set_clock_uncertainty -setup 33 [get_clocks trace_clk]
+set_clock_uncertainty -hold  5  [get_clocks trace_clk]
+
+# ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+
+# Shift mode: scan enable and test mode high, so that every flop shifts and
+# every clock gate is open
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+# The views for the top are written without drivers, because
+# write_timing_model would count the driving cell into every arc.
+if {![info exists ::env(FLOW_ABSTRACT)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 8 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Transition
+# ----------------------------------------------------------------------------
+
+set_max_transition 120 [current_design]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM view is typical only, so its instances take 10%
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# The functional split holds in shift too: each side keeps 450 ps, and the
+# tester's slower clock goes to the top's channel.
+set inside   450
+set outside  [expr {$period - $inside}]
+set outer    [at_mean_arrival trace_clk]
+
+# Ingress link, from the top's ingress register
+set_input_delay  {*}$outer -max $outside [get_ports {ing_valid ing_flit[*]}]
+set_input_delay  {*}$outer -min 0        [get_ports {ing_valid ing_flit[*]}]
+set_output_delay {*}$outer -max $outside [get_ports ing_ready]
+set_output_delay {*}$outer -min 0        [get_ports ing_ready]
+
+# Stream to the merger
+set_output_delay {*}$outer -max $outside [get_ports {cand_valid cand_pkt[*] cand_bound[*] cand_bound_valid}]
+set_output_delay {*}$outer -min 0        [get_ports {cand_valid cand_pkt[*] cand_bound[*] cand_bound_valid}]
+set_input_delay  {*}$outer -max $outside [get_ports cand_credit]
+set_input_delay  {*}$outer -min 0        [get_ports cand_credit]
+
+# Time broadcast, register bus and the synchronized reset from the top
+set control [get_ports {trace_rst_n slice_id[*] bcast_* reg_addr[*] reg_wdata[*] reg_write reg_read
+  reg_nominal_rate[*] reg_gain_shift[*] reg_sync_period[*]}]
+set_input_delay  {*}$outer -max $outside $control
+set_input_delay  {*}$outer -min 0        $control
+set_output_delay {*}$outer -max $outside [get_ports {reg_rdata[*] reg_idle evt_*}]
+set_output_delay {*}$outer -min 0        [get_ports {reg_rdata[*] reg_idle evt_*}]
+
+# Scan
+set_input_delay  {*}$outer -max $outside [get_ports {scan_in[*]}]
+set_input_delay  {*}$outer -min 0        [get_ports {scan_in[*]}]
+set_output_delay {*}$outer -max $outside [get_ports {scan_out[*]}]
+set_output_delay {*}$outer -min 0        [get_ports {scan_out[*]}]

@@ -1,0 +1,129 @@
+# ----------------------------------------------------------------------------
+# tsm_top.func.sdc : top level, functional mode
+# ----------------------------------------------------------------------------
+# Units: ps and fF (ASAP7 Liberty)
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+set trace_period 1111
+set apb_period   10000
+create_clock -name trace_clk -period $trace_period [get_ports trace_clk]
+create_clock -name pclk      -period $apb_period   [get_ports pclk]
+set_clock_uncertainty -setup 33 [get_clocks {trace_clk pclk}]
+set_clock_uncertainty -hold  5  [get_clocks {trace_clk pclk}]
+
+# ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+
+# Mission mode holds both test inputs low. The flow leaves scan_en free
+# (FLOW_SCAN_FREE) so that repair also sees the shift paths.
+set_case_analysis 0 [get_ports test_mode]
+if {![info exists ::env(FLOW_SCAN_FREE)]} {
+  # Mission mode: scan enable low
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 8 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Transition
+# ----------------------------------------------------------------------------
+
+set_max_transition 120 [current_design]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The register file view is typical only, so its instances take 10%
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# ----------------------------------------------------------------------------
+# Clock crossings
+# ----------------------------------------------------------------------------
+
+# The APB request, its acknowledge and the interrupt cross through two-flop
+# synchronizers, and the request's address and data stay stable while it
+# crosses. Each direction is bounded to one trace cycle, so that no data bit
+# arrives later than the synchronized request that qualifies it.
+set_max_delay $trace_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks trace_clk]
+# The same bound from the trace domain into the APB domain
+set_max_delay $trace_period -ignore_clock_latency -from [get_clocks trace_clk] -to [get_clocks pclk]
+# No hold relation between asynchronous clocks
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks trace_clk]
+# No hold relation between asynchronous clocks
+set_false_path -hold -from [get_clocks trace_clk] -to [get_clocks pclk]
+
+# ----------------------------------------------------------------------------
+# Port budgets, trace clock
+# ----------------------------------------------------------------------------
+
+set trace [at_mean_arrival trace_clk]
+
+# Ingress links
+set ingress [get_ports {ing*_valid ing*_flit[*]}]
+set_input_delay  {*}$trace -max 445 $ingress
+set_input_delay  {*}$trace -min 0   $ingress
+set_output_delay {*}$trace -max 445 [get_ports ing*_ready]
+set_output_delay {*}$trace -min 0   [get_ports ing*_ready]
+
+# Egress link
+set_input_delay  {*}$trace -max 500 [get_ports egr_ready]
+set_input_delay  {*}$trace -min 0   [get_ports egr_ready]
+set_output_delay {*}$trace -max 500 [get_ports {egr_valid egr_pkt[*]}]
+set_output_delay {*}$trace -min 0   [get_ports {egr_valid egr_pkt[*]}]
+
+# Sync broadcast
+set_output_delay {*}$trace -max 610 [get_ports {sync_pulse sync_epoch[*]}]
+set_output_delay {*}$trace -min 0   [get_ports {sync_pulse sync_epoch[*]}]
+
+# Scan
+set_input_delay  {*}$trace -max 445 [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$trace -min 0   [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$trace -max 445 [get_ports scan_out[*]]
+set_output_delay {*}$trace -min 0   [get_ports scan_out[*]]
+
+# ----------------------------------------------------------------------------
+# Port budgets, APB clock
+# ----------------------------------------------------------------------------
+
+set apb [at_mean_arrival pclk]
+
+# APB4 slave
+set requests [get_ports {apb_addr[*] apb_sel apb_enable apb_write apb_wdata[*] apb_strb[*] apb_prot[*]}]
+set_input_delay  {*}$apb -max 5000 $requests
+set_input_delay  {*}$apb -min 0    $requests
+set_output_delay {*}$apb -max 5000 [get_ports {apb_rdata[*] apb_ready apb_slverr}]
+set_output_delay {*}$apb -min 0    [get_ports {apb_rdata[*] apb_ready apb_slverr}]
+
+# Interrupt
+set_output_delay {*}$apb -max 5000 [get_ports irq]
+set_output_delay {*}$apb -min 0    [get_ports irq]
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+
+# Each reset asserts asynchronously and releases through its synchronizer
+set_input_delay {*}$trace -max 0 [get_ports trace_rst_n]
+set_input_delay {*}$apb   -max 0 [get_ports presetn]
+# Asynchronous inputs: assertion is bounded to one trace cycle
+set_max_delay $trace_period -ignore_clock_latency -from [get_ports {trace_rst_n presetn}]
+# Asynchronous inputs: no hold relation to either clock
+set_false_path -hold -from [get_ports {trace_rst_n presetn}]

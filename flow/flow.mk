@@ -1,0 +1,156 @@
+# ----------------------------------------------------------------------------
+# flow.mk : synthesis to placement, views and checks for every level
+# ----------------------------------------------------------------------------
+
+FLOW_LEVELS     := tsm_slice tsm_merger tsm_top
+FLOW_PARTITIONS := tsm_slice tsm_merger
+NUM_CORES       ?= 8
+EARLY_INPUT     ?= placed
+
+# DFFHQx4 and DFFLQx4 have no scan twin. The platform's own list also bars
+# SDF* and ICG*, which the design needs, and it overwrites any setting in
+# config.mk, so the list goes on the command line.
+FLOW_DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
+# Serial inside one level: its stages share files, and a parallel sub-make
+# would start a stage before the one that it reads has written its result.
+flow_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(CURDIR)/build/$(1) FLOW_VARIANT=base \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  $(if $(DESIGN_JSON_$(1)),DESIGN_JSON=$(abspath $(DESIGN_JSON_$(1))))
+
+flow_results = build/$(1)/results/asap7/$(1)/base
+
+# The top keeps the partitions as black boxes in synthesis
+FLOW_SYNTH_HOOKS_tsm_top := flow/lib/blackbox_parameters.tcl
+
+# The top is placed with the partitions' views as hard macros
+FLOW_VIEWS_tsm_top := $(foreach level,$(FLOW_PARTITIONS),build/$(level)/views/$(level).lef \
+  build/$(level)/views/$(level)_slow.lib build/$(level)/views/$(level)_fast.lib)
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the hash of a stage's inputs and is rewritten only when that
+# hash changes, so a stage reruns on a change of content, never of date.
+define flow_stamp
+	@mkdir -p $(dir $@)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp $@ changed"; fi
+endef
+
+.PHONY: flow-force
+flow-force:
+
+# Inputs of each stage besides the previous stage's result
+flow_synth_inputs     = flow/common.mk flow/$(1)/config.mk constraints/$(1).func.sdc \
+  $(FLOW_SYNTH_HOOKS_$(1))
+flow_floorplan_inputs = flow/common.mk flow/$(1)/config.mk flow/lib/floorplan.tcl \
+  flow/lib/scan_swap.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl
+flow_place_inputs     = flow/common.mk flow/$(1)/config.mk flow/lib/connect_supplies.tcl
+flow_report_inputs    = constraints/$(1).func.sdc constraints/$(1).shift.sdc flow/lib/checks.tcl \
+  flow/lib/report_placed.tcl flow/lib/save_image.tcl
+
+# ----------------------------------------------------------------------------
+# Stage rules of one level
+# ----------------------------------------------------------------------------
+
+define flow_level
+
+$(1)_json     = $$(or $$(DESIGN_JSON_$(1)),designs/$(1).json)
+$(1)_rtl      = $$(shell python3 scripts/design_files.py $$($(1)_json) files)
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) early-$(1) check-floorplan-$(1)
+
+# Synthesis
+synth-$(1): build/$(1)/synth.v
+
+build/$(1)/hash/synth: flow-force
+	$$(call flow_stamp,$$($(1)_json) $$($(1)_rtl) $$(call flow_synth_inputs,$(1)),$$(FLOW_DONT_USE))
+
+build/$(1)/synth.v: build/$(1)/hash/synth
+	$$(call flow_orfs,$(1)) do-yosys-canonicalize do-yosys
+	cp $$(call flow_results,$(1))/1_2_yosys.v $$@
+	cp build/$(1)/reports/asap7/$(1)/base/synth_stat.txt build/$(1)/synth_stat.txt
+
+# Floorplan, scan swap, taps and grid
+floorplan-$(1): build/$(1)/floorplan.odb
+
+build/$(1)/hash/floorplan: flow-force | build/$(1)/synth.v $$(FLOW_VIEWS_$(1))
+	$$(call flow_stamp,build/$(1)/synth.v $$(FLOW_VIEWS_$(1)) $$(call flow_floorplan_inputs,$(1)))
+
+build/$(1)/floorplan.odb: build/$(1)/hash/floorplan
+	$$(call flow_orfs,$(1)) do-1_synth do-floorplan
+	cp $$(call flow_results,$(1))/2_floorplan.odb $$@
+
+# Placement, then the placed reports and the picture
+place-$(1): build/$(1)/placed.odb build/$(1)/placed_checks_func.rpt
+
+build/$(1)/hash/place: flow-force | build/$(1)/floorplan.odb
+	$$(call flow_stamp,build/$(1)/floorplan.odb $$(call flow_place_inputs,$(1)))
+
+build/$(1)/placed.odb: build/$(1)/hash/place
+	$$(call flow_orfs,$(1)) do-place
+	cp $$(call flow_results,$(1))/3_place.odb $$@
+
+build/$(1)/hash/report: flow-force | build/$(1)/placed.odb
+	$$(call flow_stamp,build/$(1)/placed.odb $$(call flow_report_inputs,$(1)))
+
+# The checks report of each mode is written only when every check passes
+build/$(1)/placed_checks_func.rpt: build/$(1)/hash/report
+	rm -f build/$(1)/placed_checks_*.rpt
+	QT_QPA_PLATFORM=offscreen $$(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/save_image.tcl \
+	  RUN_LOG_NAME_STEM=placed_image FLOW_ODB=$(CURDIR)/build/$(1)/placed.odb \
+	  FLOW_IMAGE=$(CURDIR)/build/$(1)/placed.png
+	$$(foreach mode,shift func,$$(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/report_placed.tcl \
+	  RUN_LOG_NAME_STEM=placed_checks_$$(mode) FLOW_MODE=$$(mode) FLOW_ODB=$(CURDIR)/build/$(1)/placed.odb \
+	  FLOW_CHECK_SDC=$(CURDIR)/constraints/$(1).$$(mode).sdc FLOW_REPORT_DIR=$(CURDIR)/build/$(1) &&) true
+
+# Floorplan and scan targets
+check-floorplan-$(1): build/$(1)/placed.odb
+	$$(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan FLOW_ODB=$(CURDIR)/$$< FLOW_LEVEL=$(1)
+
+# Sign-off's early checks on the placed database, or with EARLY_INPUT=synth
+# on the netlist
+early-$(1): build/$(1)/$$(if $$(filter synth,$$(EARLY_INPUT)),synth.v,placed.odb)
+	signoff run signoff/$(1).toml --early $$<
+
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+
+# ----------------------------------------------------------------------------
+# Partition views for the top
+# ----------------------------------------------------------------------------
+
+# One corner a session: with several loaded, write_timing_model gives the
+# fast view the slow clock-to-output.
+define flow_views
+
+.PHONY: views-$(1)
+views-$(1): build/$(1)/views/$(1).lef $(foreach corner,slow fast typ,build/$(1)/views/$(1)_$(corner).lib)
+
+build/$(1)/hash/views: flow-force | build/$(1)/placed.odb
+	$$(call flow_stamp,build/$(1)/placed.odb constraints/$(1).func.sdc flow/lib/abstract.tcl)
+
+build/$(1)/views/$(1).lef $(foreach corner,slow fast typ,build/$(1)/views/$(1)_$(corner).lib) &: build/$(1)/hash/views
+	mkdir -p build/$(1)/views
+	$$(foreach corner,slow fast typ,$$(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl \
+	  RUN_LOG_NAME_STEM=views_$$(corner) FLOW_ODB=$(CURDIR)/build/$(1)/placed.odb \
+	  FLOW_VIEW_CORNER=$$(corner) FLOW_VIEWS=$(CURDIR)/build/$(1)/views &&) true
+
+endef
+
+$(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_views,$(level))))
+
+# ----------------------------------------------------------------------------
+# Groups
+# ----------------------------------------------------------------------------
+
+.PHONY: synth-all place-all views-all
+synth-all: $(addprefix synth-,$(FLOW_LEVELS))
+place-all: $(addprefix place-,$(FLOW_LEVELS))
+views-all: $(addprefix views-,$(FLOW_PARTITIONS))

@@ -1,0 +1,48 @@
+# ----------------------------------------------------------------------------
+# config.mk : top level flow settings
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME = tsm_top
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+VIEWS := $(PROJECT_ROOT)/build
+
+# ----------------------------------------------------------------------------
+# Macros and partitions
+# ----------------------------------------------------------------------------
+
+# The partitions are hard macros, read from their placed views. Synthesis
+# keeps them as black boxes, so it does not wait for those views.
+export SYNTH_BLACKBOXES = tsm_slice tsm_merger
+export SYNTH_CANONICALIZE_TCL = $(FLOW_LIB)/blackbox_parameters.tcl
+export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                          $(VIEWS)/tsm_slice/views/tsm_slice.lef \
+                          $(VIEWS)/tsm_merger/views/tsm_merger.lef
+# The slice RTL is parsed although the slice stays a black box, so its SRAM
+# must be a known cell in synthesis too
+REGFILE_LIB             = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LIBS  = $(REGFILE_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(REGFILE_LIB) \
+                          $(VIEWS)/tsm_slice/views/tsm_slice_slow.lib \
+                          $(VIEWS)/tsm_merger/views/tsm_merger_slow.lib
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(REGFILE_LIB) \
+                          $(VIEWS)/tsm_slice/views/tsm_slice_fast.lib \
+                          $(VIEWS)/tsm_merger/views/tsm_merger_fast.lib
+export GDS_ALLOW_EMPTY  = fake.*
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+# Signals on M1 to M7, the supply grid on M7 to M9
+export MIN_ROUTING_LAYER       = M2
+export MAX_ROUTING_LAYER       = M7
+export IO_PLACER_H             = M4
+export IO_PLACER_V             = M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY           = 0.60
