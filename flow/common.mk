@@ -18,6 +18,8 @@ ifeq ($(wildcard $(DESIGN_JSON)),)
 endif
 export VERILOG_FILES    = $(addprefix $(PROJECT_ROOT)/,$(shell python3 $(PROJECT_ROOT)/scripts/design_files.py $(DESIGN_JSON) files))
 export SDC_FILE         = $(PROJECT_ROOT)/constraints/$(DESIGN_NAME).func.sdc
+
+# The flow unsets SDC_FILE after synthesis, so later hooks read FLOW_SDC
 export FLOW_SDC         = $(SDC_FILE)
 
 # scan_en stays free in the flow, so that repair also sees the shift paths

@@ -56,6 +56,17 @@ module tsm_merger
   output logic [3:0]           scan_out
 );
 
+  // ==========================================================================
+  // Reset input register
+  // ==========================================================================
+  // The reset port is registered like every other port, so that it reaches
+  // the partition's flops from one driver placed by the tool.
+  logic rst_n;
+
+  always_ff @(posedge trace_clk) begin
+    rst_n <= trace_rst_n;
+  end
+
   // Newest released time is advanced when it falls this far behind
   localparam logic [TIME_W-1:0] AGE_LIMIT = 48'h4000_0000_0000;
 
@@ -119,7 +130,7 @@ module tsm_merger
   for (genvar s = 0; s < SLICES; s++) begin : g_stream
     tsm_candidate_fifo u_fifo (
       .clk              (trace_clk),
-      .rst_n            (trace_rst_n),
+      .rst_n            (rst_n),
       .test_mode        (test_mode),
       .cand_valid       (cand_valid[s]),
       .cand_pkt         (cand_pkt[s]),
@@ -148,7 +159,7 @@ module tsm_merger
   // Port registers
   // --------------------------------------------------------------------------
   always_ff @(posedge trace_clk) begin
-    if (!trace_rst_n) begin
+    if (!rst_n) begin
       rel_credit_q <= 1'b0;
       bcast_load_q <= 1'b0;
       reg_write_q  <= 1'b0;
@@ -185,7 +196,7 @@ module tsm_merger
   // A release is taken off the count one cycle later, from rel_valid, so the
   // counter is not behind the select. The credit check allows for it.
   always_ff @(posedge trace_clk) begin
-    if (!trace_rst_n) begin
+    if (!rst_n) begin
       egress_credits <= CREDIT_W'(EGRESS_CREDITS);
     end else if (rel_credit_q && !rel_valid) begin
       egress_credits <= egress_credits + 1'b1;
@@ -238,7 +249,7 @@ module tsm_merger
   // --------------------------------------------------------------------------
   // The packet bits load every cycle and are zero while rel_valid is low.
   always_ff @(posedge trace_clk) begin
-    if (!trace_rst_n) begin
+    if (!rst_n) begin
       rel_valid <= 1'b0;
       evt_late  <= 1'b0;
     end else begin
@@ -267,7 +278,7 @@ module tsm_merger
   assign newest_aged = newest_valid & age_passed;
 
   always_ff @(posedge trace_clk) begin
-    if (!trace_rst_n) begin
+    if (!rst_n) begin
       newest_valid <= 1'b0;
     end else if (bcast_load_q) begin
       newest_valid <= 1'b0;
@@ -292,7 +303,7 @@ module tsm_merger
 
   // A late release in the clearing cycle is counted after the clear
   always_ff @(posedge trace_clk) begin
-    if (!trace_rst_n) begin
+    if (!rst_n) begin
       late_count <= '0;
     end else if (late_clear) begin
       late_count <= COUNT_W'(release_late);
@@ -302,7 +313,7 @@ module tsm_merger
   end
 
   always_ff @(posedge trace_clk) begin
-    if (!trace_rst_n) begin
+    if (!rst_n) begin
       reg_rdata <= '0;
     end else if (reg_read_q && late_select) begin
       reg_rdata <= late_count;
@@ -312,7 +323,7 @@ module tsm_merger
   end
 
   always_ff @(posedge trace_clk) begin
-    if (!trace_rst_n) begin
+    if (!rst_n) begin
       reg_idle <= 1'b1;
     end else begin
       reg_idle <= !(|stream_busy) & !rel_valid;
@@ -332,10 +343,10 @@ module tsm_merger
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
-  egress_credit_limit : assert property (@(posedge trace_clk) disable iff (!trace_rst_n)
+  egress_credit_limit : assert property (@(posedge trace_clk) disable iff (!rst_n)
     egress_credits <= CREDIT_W'(EGRESS_CREDITS));
 
-  egress_credit_taken : assert property (@(posedge trace_clk) disable iff (!trace_rst_n)
+  egress_credit_taken : assert property (@(posedge trace_clk) disable iff (!rst_n)
     !rel_valid || egress_credits != '0);
 
 endmodule

@@ -53,6 +53,17 @@ module tsm_slice
   output logic [3:0]           scan_out
 );
 
+  // ==========================================================================
+  // Reset input register
+  // ==========================================================================
+  // The reset port is registered like every other port, so that it reaches
+  // the partition's flops from one driver placed by the tool.
+  logic rst_n;
+
+  always_ff @(posedge trace_clk) begin
+    rst_n <= trace_rst_n;
+  end
+
   // Port registers
   logic                              in_valid_q;
   logic [FLIT_W-1:0]                 in_flit_q;
@@ -109,7 +120,7 @@ module tsm_slice
   // Input registers
   // --------------------------------------------------------------------------
   always_ff @(posedge trace_clk) begin
-    if (!trace_rst_n) begin
+    if (!rst_n) begin
       in_valid_q            <= 1'b0;
       cand_credit_q         <= 1'b0;
       bcast_horizon_valid_q <= 1'b0;
@@ -147,7 +158,7 @@ module tsm_slice
   // --------------------------------------------------------------------------
   tsm_slice_front u_front (
     .clk                 (trace_clk),
-    .rst_n               (trace_rst_n),
+    .rst_n               (rst_n),
     .slice_id            (slice_id_q),
     .in_valid            (in_valid_q),
     .in_flit             (in_flit_q),
@@ -186,7 +197,7 @@ module tsm_slice
   // --------------------------------------------------------------------------
   tsm_cluster_queues u_queues (
     .clk             (trace_clk),
-    .rst_n           (trace_rst_n),
+    .rst_n           (rst_n),
     .test_mode       (test_mode),
     .entry_valid     (entry_valid),
     .entry_cluster   (entry_cluster),
@@ -250,7 +261,7 @@ module tsm_slice
   // --------------------------------------------------------------------------
   tsm_order_select u_select (
     .clk              (trace_clk),
-    .rst_n            (trace_rst_n),
+    .rst_n            (rst_n),
     .test_mode        (test_mode),
     .head_valid       (head_valid),
     .head_pkt         (head_pkt),
@@ -278,7 +289,7 @@ module tsm_slice
   // Output registers
   // --------------------------------------------------------------------------
   always_ff @(posedge trace_clk) begin
-    if (!trace_rst_n) begin
+    if (!rst_n) begin
       reg_rdata     <= '0;
       reg_idle      <= 1'b1;
       evt_corrected <= 1'b0;

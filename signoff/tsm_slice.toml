@@ -9,6 +9,10 @@ synth = "build/tsm_slice/synth.v"
 odb   = "build/tsm_slice/final.odb"
 gds   = "build/tsm_slice/final.gds"
 
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/tsm_slice.func.sdc"]
@@ -20,3 +24,29 @@ sdc  = ["constraints/tsm_slice.shift.sdc"]
 [[macro]]
 name  = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Port budgets, drivers and loads
+# ----------------------------------------------------------------------------
+
+# Every crossing is register to register. Each partition keeps 450 ps between
+# its port and its register, and the top's channel wire gets the other 211 ps,
+# so the outside of each port sees 661 ps. The driver and load stand for the
+# top's channel repeater (BUFx4) and a short channel wire with one register
+# input (8 fF).
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.661]
+output_ns = [0.0, 0.661]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 8
+
+# Shift at 10 ns keeps the same 450 ps inside each partition
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 9.55]
+output_ns = [0.0, 9.55]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 8

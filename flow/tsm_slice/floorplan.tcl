@@ -49,4 +49,5 @@ set control [floorplan::ports {scan_out* scan_in* scan_en test_mode evt_* reg_id
   reg_read reg_write reg_wdata* reg_addr* reg_nominal_rate* reg_gain_shift* reg_sync_period* \
   bcast_* slice_id* trace_rst_n trace_clk} 0]
 floorplan::pin_row east M4 $control [expr {0.50 * $die_height}] [expr {0.98 * $die_height}]
+
 floorplan::check_pins_placed

@@ -21,9 +21,10 @@ set keepout [expr {$srams * ($sram_width + 2 * $::sram_halo) * ($sram_height + $
 
 # Outline
 # Core area is the scan netlist at the target utilization plus the keep-out,
-# in the architecture's 150:80 aspect, and never narrower than the SRAM row. Sizes snap to 2.16 um in height
-# (8 rows) and 0.432 um in width (8 sites), which keeps the M4 and M5 pin
-# tracks aligned when the top places mirrored copies.
+# in the architecture's 150:80 aspect, and never narrower than the SRAM row.
+# Sizes snap to 2.16 um in height (8 rows) and 0.432 um in width (8 sites),
+# which keeps the M4 and M5 pin tracks aligned when the top places mirrored
+# copies.
 set cells [floorplan::standard_cell_area]
 set core [expr {$cells / $::slice_utilization + $keepout}]
 set height [expr {max(sqrt($core / $::slice_aspect), $sram_height + 10.0)}]

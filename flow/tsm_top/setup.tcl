@@ -5,9 +5,11 @@
 source [file join [file dirname [info script]] ../lib/floorplan.tcl]
 
 # Targets
-# Channels stay under the 12 um limit by 0.12 um, which absorbs place_macro's
-# snapping of the partitions to the track grid.
+# place_macro snaps each partition to the track grid by up to 0.05 um, so the
+# channels stay 0.12 um under their 12 um limit and the outline gets spare
+# rows at the north edge.
 set ::top_channel      11.88
+set ::top_slack        0.54
 set ::top_margin       1.08
 set ::top_utilization  0.50
 set ::top_halo         $::env(MACRO_ROWS_HALO_X)
@@ -33,7 +35,7 @@ set column_height [expr {max(2 * $slice_height + 2 * $::top_channel,
 
 set cells [floorplan::standard_cell_area]
 set column_width $merger_width
-foreach step {1 2 3 4 5 6 7 8 9 10} {
+for {set step 0} {$step < 10} {incr step} {
   set rows [expr {$column_width * $column_height - $merger_width * $merger_height
     - 2 * ($rf_width + 2 * $::top_halo) * ($rf_height + 2 * $::top_halo)
     + 2 * $::top_channel * $column_height + 2 * $slice_width * $::top_channel}]
@@ -47,7 +49,7 @@ set ::column_width [floorplan::snap_up $column_width 0.432]
 # channel for the port registers under the south slices, and the middle
 # channel between the rows.
 set width [expr {2 * $::top_margin + 2 * $slice_width + 2 * $::top_channel + $::column_width}]
-set height [expr {2 * $::top_margin + $column_height}]
+set height [expr {2 * $::top_margin + $column_height + $::top_slack}]
 set width [floorplan::snap_up $width 0.432]
 set height [floorplan::snap_up $height 2.16]
 utl::info FLW 903 [format "own scan netlist %.0f um2, column %.3f um, rows about %.0f um2" \
