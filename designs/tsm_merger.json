@@ -52,7 +52,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "instance": "dut.u_merger",
     "plusargs": [
       "+test=workload"

@@ -64,11 +64,12 @@
       "tb"
     ],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=latency",
       "+test=rate",
+      "+test=resync",
       "+test=order",
       "+test=ecc",
       "+test=backpressure",

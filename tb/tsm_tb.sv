@@ -62,7 +62,9 @@ module tsm_tb;
   int burst_length      = 3;
   int aging_rounds      = 3;
   int marker_errors     = 8;
-  int drain_variants    = 5;
+  int write_offsets     = 4;
+  int rate_patterns     = 2;
+  int drain_variants    = 7;
   int drain_length      = 50;
   int fill_length       = 56;
   int burst_flits       = 24;
@@ -312,7 +314,7 @@ module tsm_tb;
 
   function automatic logic [PAYLOAD_W-1:0] new_payload(int cluster);
     logic [PAYLOAD_W-1:0] payload;
-    payload = {$urandom, $urandom, $urandom};
+    payload = PAYLOAD_W'({$urandom, $urandom, $urandom});
     payload[71:67] = 5'(cluster);
     payload[66:43] = 24'(sequence_number[cluster]);
     sequence_number[cluster]++;
@@ -494,7 +496,6 @@ module tsm_tb;
   bit            horizon_possible   = 0;
   bit            horizon_peak_valid = 0;
   time_t         horizon_peak       = '0;
-  longint        last_pulse_cycle   = -1;
   bit            checks_armed       = 0;
 
   function automatic bit time_exact();
@@ -557,11 +558,14 @@ module tsm_tb;
     int         cluster;
     longint     accept_cycle;
     time_t      accept_low;
+    time_t      accept_high;
     bit         horizon_sure;
     time_t      window;
+    time_t      window_small;
     settings_t  settings;
     longint     link_order;
     int         tag;
+    bit         exact_timing;
   } accepted_t;
 
   accepted_t      pending [CLUSTER_COUNT][$];
@@ -576,6 +580,7 @@ module tsm_tb;
   bit             tag_late [int];
   longint         max_wait [CLUSTER_COUNT];
   longint         last_accept_cycle = -1000;
+  longint         last_link_accept [SLICES];
   longint         last_egress_cycle = -1000;
   longint         packets_out       = 0;
   longint         flits_in          = 0;
@@ -599,6 +604,7 @@ module tsm_tb;
       beyond_max[link]      = 0;
     end
     for (int cluster = 0; cluster < cluster_total; cluster++) max_wait[cluster] = 0;
+    for (int link = 0; link < slice_total; link++) last_link_accept[link] = -1000;
   end
 
   function automatic int pending_data(int cluster);
@@ -654,11 +660,17 @@ module tsm_tb;
     flit.cluster        = link * CLUSTERS + int'(flit_cluster(decoded.data));
     flit.accept_cycle   = cycle;
     flit.accept_low     = t_low;
+    flit.accept_high    = t_high;
     flit.window         = time_t'(window_large());
+    flit.window_small   = time_t'(window_small());
     flit.horizon_sure   = horizon_sure || (since_base(t_low + 3) >= window_large() + 1);
     flit.settings       = current_settings();
     flit.link_order       = link_sequence[link];
     flit.tag            = entry.tag;
+    // Alone on an idle link and far from a full queue, a flit waits nowhere and
+    // reaches its accumulate stage exactly five cycles after acceptance.
+    flit.exact_timing   = cycle - last_link_accept[link] > 8 && pending_data(flit.cluster) < 40;
+    last_link_accept[link] = cycle;
     link_sequence[link]++;
     pending[flit.cluster].push_back(flit);
     if (flit.is_marker) begin
@@ -696,11 +708,11 @@ module tsm_tb;
     time_t        base_high;
     bit           done;
     first = flit.accept_cycle + 2;
-    last  = upper - 12;
+    last  = flit.exact_timing ? first : upper - 12;
     if (last < first) last = first;
     entry_options(flit.data[33:32], first, last, options);
     base_high = t_high - time_t'(cycle - upper) - 10;
-    if (time_before(base_high, flit.accept_low + 3)) base_high = flit.accept_low + 3;
+    if (flit.exact_timing || time_before(base_high, flit.accept_high + 3)) base_high = flit.accept_high + 3;
     done = trackers[flit.cluster].take_marker(flit.data, options, flit.settings,
                                               flit.accept_low + 3, base_high, flit.accept_low);
     if (!done) begin
@@ -785,7 +797,8 @@ module tsm_tb;
     end
 
     matched = trackers[cluster].take_data(flit.data, flit.settings, flit.accept_low + 3,
-                                          t_high - 10, flit.accept_low, observed, expected);
+                                          flit.exact_timing ? flit.accept_high + 3 : t_high - 10,
+                                          flit.accept_low, observed, expected);
     if (!matched) begin
       fail($sformatf("cluster %0d time %0d (T %0d), expected%s (flit of cycle %0d, delta %0d)",
                      cluster, observed, t_low, expected, flit.accept_cycle, flit_delta(flit.data)));
@@ -795,6 +808,11 @@ module tsm_tb;
     latest_horizon = t_high - 10 - time_t'(window_small());
     rule = late_rule(observed, flit.accept_low + 3 - flit.window, flit.horizon_sure,
                      latest_horizon, horizon_possible);
+    // A flit that waited nowhere met the horizon of its acceptance plus three
+    if (flit.exact_timing && flit.window == flit.window_small) begin
+      rule.may = rule.may && time_before(observed, flit.accept_high + 3 - flit.window_small) &&
+                 since_base(flit.accept_low + 3) >= longint'(flit.window_small) - 1;
+    end
     // A larger SKEW_WINDOW moves the horizon back, and a packet that was late
     // against the earlier horizon can then be flagged by the merger.
     if (late && !rule.may && horizon_peak_valid && time_before(observed, horizon_peak) &&
@@ -952,7 +970,6 @@ module tsm_tb;
       pulse_log.push_back('{cycle: cycle, epoch: epoch_expected, value: value});
       if (pulse_log.size() > 64) void'(pulse_log.pop_front());
       pulses_seen++;
-      last_pulse_cycle = cycle;
       for (int cluster = 0; cluster < cluster_total; cluster++) begin
         if (auto_marker[cluster]) generate_marker(cluster, epoch_expected);
       end
@@ -1568,7 +1585,7 @@ module tsm_tb;
   endtask
 
   // ==========================================================================
-  // Traffic helpers
+  // Traffic steps
   // ==========================================================================
   bit drained = 1;
 
@@ -1723,7 +1740,7 @@ module tsm_tb;
     presetn     = 1'b0;
     $display("TEST %s seed %0d trace period %0.3f ns pclk period %0.1f ns", test_name, seed,
              trace_period_ns, pclk_period_ns);
-    if (!(test_name inside {"workload", "latency", "rate", "order", "ecc", "backpressure", "apb",
+    if (!(test_name inside {"workload", "latency", "rate", "resync", "order", "ecc", "backpressure", "apb",
                             "reset", "reset_sweep"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_test();
@@ -1734,6 +1751,7 @@ module tsm_tb;
   initial begin wait (test_started); if (test_name == "workload")     begin test_workload();     finish_test(); end end
   initial begin wait (test_started); if (test_name == "latency")      begin test_latency();      finish_test(); end end
   initial begin wait (test_started); if (test_name == "rate")         begin test_rate();         finish_test(); end end
+  initial begin wait (test_started); if (test_name == "resync")       begin test_resync();       finish_test(); end end
   initial begin wait (test_started); if (test_name == "order")        begin test_order();        finish_test(); end end
   initial begin wait (test_started); if (test_name == "ecc")          begin test_ecc();          finish_test(); end end
   initial begin wait (test_started); if (test_name == "backpressure") begin test_backpressure(); finish_test(); end end

@@ -3,17 +3,15 @@
 // ----------------------------------------------------------------------------
 
   // ==========================================================================
-  // Shared steps
+  // Common steps
   // ==========================================================================
   realtime trace_reset_asserted = -1.0;
   realtime trace_reset_released = -1.0;
   realtime apb_reset_asserted   = -1.0;
-  realtime apb_reset_released   = -1.0;
 
   always @(negedge trace_rst_n) trace_reset_asserted = $realtime;
   always @(posedge trace_rst_n) trace_reset_released = $realtime;
   always @(negedge presetn)     apb_reset_asserted   = $realtime;
-  always @(posedge presetn)     apb_reset_released   = $realtime;
 
   task automatic wait_all_out(input int limit);
     wait_until_drained(limit);
@@ -252,6 +250,8 @@
   // ==========================================================================
   task automatic test_rate();
     cluster_state_t state;
+    time_t          next_time;
+    longint         next_cycle;
     time_t          pulse_time;
     logic [1:0]     epoch;
     int             delta;
@@ -263,6 +263,64 @@
     wait_pulses(6);
     quiesce(6000, 1);
     end_case();
+
+    begin_case("rate", "marker meeting the write of its own table entry");
+    all_manual();
+    reg_write(REG_SKEW_WINDOW, 32'd200);
+    sync_cluster(9);
+    for (int offset = 0; offset < write_offsets; offset++) begin
+      wait_pulse();
+      wait_cycles(20);
+      next_time  = previous_pulse + time_t'(model_period);
+      next_cycle = cycle + time_difference(next_time, t_low);
+      state      = state_of(9);
+      delta      = delta_to(state, next_time - 2);
+      // Accepted 4 to 1 cycles before the pulse: the entry is read as written only
+      // from two cycles before the pulse on
+      send_marker(9, delta, state.count + 32'(delta), epoch_expected + 2'd1, 0, 1);
+      direct[1][direct[1].size() - 1].release_cycle = next_cycle - 4 + offset;
+      send_flit(9, KIND_DATA, 10, new_payload(9), '0, 0, 1);
+      direct[1][direct[1].size() - 1].release_cycle = next_cycle + 8 + offset;
+      wait_cluster_out(9, 2000);
+      state = state_of(9);
+      note($sformatf("marker accepted %0d cycles before the pulse: %s", 4 - offset,
+                     state.synced ? "trimmed against the new entry" : "discarded against the old entry"));
+      if (state.synced != (offset >= 2)) fail("model: unexpected marker outcome at the entry write");
+      if (!state.synced) sync_cluster(9);
+    end
+    quiesce(4000, 1);
+    end_case();
+
+    begin_case("rate", "rate products over every bit of R and delta");
+    for (int pattern = 0; pattern < rate_patterns; pattern++) begin
+      trace_reset(64);
+      wait_pclk(6);
+      reg_write(REG_NOMINAL_RATE, pattern == 0 ? 32'h555555 : 32'hAAAAAA);
+      reg_write(REG_SKEW_WINDOW, 32'd0);
+      reg_write(REG_CTRL, 32'h1);
+      all_manual();
+      start_all(4000);
+      // Wait until every time below is in the past, so that the packets leave late at once
+      wait_cycles(1500 + 4100 * (pattern + 1));
+      for (int cluster = 0; cluster < cluster_total; cluster++) begin
+        send_data(cluster, 1 << (cluster % 12), 0);
+        send_data(cluster, 1 << ((cluster + 5) % 11), 0);
+      end
+      wait_all_out(4000);
+    end
+    reg_write(REG_NOMINAL_RATE, 32'h400000);
+    quiesce(4000, 1);
+    end_case();
+
+    trace_reset(64);
+    wait_pclk(6);
+    reg_write(REG_SKEW_WINDOW, 32'd3000);
+    reg_write(REG_SYNC_PERIOD, 32'd512);
+    reg_write(REG_GAIN_SHIFT, 32'd10);
+    reg_write(REG_CTRL, 32'h1);
+    set_auto_all(30, 60, 1, 2000, 20);
+    wait_pulses(3);
+    quiesce(6000, 1);
 
     begin_case("rate", "rate saturation at both ends");
     reg_write(REG_GAIN_SHIFT, 32'd0);
@@ -334,6 +392,19 @@
     if (state.lost == 0) fail("model: the lost flit was not seen at the marker");
     check_counters(1);
     end_case();
+
+  endtask
+
+  // ==========================================================================
+  // Resynchronization and the pulse table
+  // ==========================================================================
+  task automatic test_resync();
+    cluster_state_t state;
+
+    bring_up(3000, 2000, 12, 1);
+    set_auto_all(30, 60, 1, 500, 10);
+    wait_pulses(2);
+    quiesce(6000, 1);
 
     begin_case("R2.2", "flit held on its link through a 3000-cycle reset");
     all_manual();
@@ -699,12 +770,12 @@
   task automatic test_backpressure();
     int             first_tag;
     int             first_cluster;
+    int             second_cluster;
     int             length;
     int             count;
     bit             pair;
     longint         first_out;
     longint         last_out;
-    cluster_state_t state;
 
     bring_up(400, 1024, 11, 1);
 
@@ -725,8 +796,8 @@
     end_case();
 
     begin_case("backpressure", "every link loaded, egr_ready and valid toggling");
-    reg_write(REG_SKEW_WINDOW, 32'd2000);
-    set_auto_all(25, 60, 1, 300, 4);
+    reg_write(REG_SKEW_WINDOW, 32'd4000);
+    set_auto_all(30, 60, 1, 300, 4);
     for (int link = 0; link < slice_total; link++) link_idle_percent[link] = 20;
     egress_mode = EGRESS_BURSTS;
     wait_cycles(5000);
@@ -736,32 +807,35 @@
     end_case();
 
     begin_case("DR3", "drain one cluster from SRAM at full rate with a second interleaved");
-    // Variants 0 to 3: two interleaved clusters in slice 0 to 3; variant 4: one cluster alone
+    // Variants 0 to 3: two interleaved clusters in slice 0 to 3; variant 4: one
+    // cluster alone; variants 5 and 6: two interleaved clusters in two slices
     for (int variant = 0; variant < drain_variants; variant++) begin
       trace_reset(64);
       wait_pclk(6);
       reg_write(REG_SKEW_WINDOW, 32'd60000);
       reg_write(REG_CTRL, 32'h1);
       all_manual();
-      pair = variant < SLICES;
+      pair = variant != SLICES;
       first_cluster = (variant % SLICES) * CLUSTERS + variant % 2;
+      second_cluster = variant > SLICES ? first_cluster + CLUSTERS + 1 : first_cluster + 1;
       length = pair ? drain_length : drain_length + 6;
+      // On two links the starts share a cycle, so the second cluster's times are offset by its first delta
       send_flit(first_cluster, KIND_DATA, 0, new_payload(first_cluster), '0, 0, 1);
-      if (pair) send_flit(first_cluster + 1, KIND_DATA, 0, new_payload(first_cluster + 1), '0, 0, 1);
+      if (pair) send_flit(second_cluster, KIND_DATA, 0, new_payload(second_cluster), '0, 0, 1);
       first_tag = 600 + 200 * variant;
       for (int step = 0; step < length; step++) begin
         send_flit(first_cluster, KIND_DATA, 2, new_payload(first_cluster), '0, first_tag + 2 * step, 1);
         if (pair) begin
-          send_flit(first_cluster + 1, KIND_DATA, 2, new_payload(first_cluster + 1), '0,
-                    first_tag + 2 * step + 1, 1);
+          send_flit(second_cluster, KIND_DATA, step == 0 && variant > SLICES ? 3 : 2,
+                    new_payload(second_cluster), '0, first_tag + 2 * step + 1, 1);
         end
       end
       // A later packet of each, so that neither bound holds the other's last packet
       send_flit(first_cluster, KIND_DATA, 20, new_payload(first_cluster), '0, 0, 1);
-      if (pair) send_flit(first_cluster + 1, KIND_DATA, 20, new_payload(first_cluster + 1), '0, 0, 1);
+      if (pair) send_flit(second_cluster, KIND_DATA, 20, new_payload(second_cluster), '0, 0, 1);
       wait_cycles(200);
       for (int cluster = 0; cluster < cluster_total; cluster++) begin
-        if (cluster != first_cluster && !(pair && cluster == first_cluster + 1)) send_data(cluster, 0, 0);
+        if (cluster != first_cluster && !(pair && cluster == second_cluster)) send_data(cluster, 0, 0);
       end
       wait_tag(pair ? first_tag + 2 * length - 1 : first_tag + 2 * length - 2, 4000);
       first_out = -1;
@@ -777,11 +851,11 @@
       end
       count = pair ? 2 * length : length;
       if (last_out - first_out + 1 != longint'(count)) begin
-        fail($sformatf("%0d drain packets of clusters %0d%s took %0d cycles", count, first_cluster,
-                       pair ? " and the next" : "", last_out - first_out + 1));
+        fail($sformatf("%0d drain packets of clusters %0d and %0d took %0d cycles", count, first_cluster,
+                       pair ? second_cluster : first_cluster, last_out - first_out + 1));
       end else begin
-        note($sformatf("%0d drain packets of cluster %0d%s left in %0d consecutive cycles", count,
-                       first_cluster, pair ? " and the next" : "", last_out - first_out + 1));
+        note($sformatf("%0d drain packets of clusters %0d and %0d left in %0d consecutive cycles", count,
+                       first_cluster, pair ? second_cluster : first_cluster, last_out - first_out + 1));
       end
       reg_write(REG_SKEW_WINDOW, 32'd100);
       wait_all_out(4000);
@@ -838,7 +912,6 @@
                                    8'h2E, 8'h2F, 8'h30, 8'h31, 8'h40, 8'h7F, 8'h80, 8'hC3, 8'hFF};
     time_t       load_value;
     time_t       old_time;
-    logic [31:0] old_hi;
     cluster_state_t state;
     time_t       pulse_time;
     logic [1:0]  epoch;
@@ -949,7 +1022,6 @@
     wait_pulses(2);
     for (int direction = 0; direction < load_directions; direction++) begin
       load_value = direction == 0 ? t_low + (time_t'(1) << 30) : t_low - (time_t'(1) << 30);
-      old_hi     = model_load_hi;
       reg_write(REG_TIME_LOAD_LO, load_value[31:0]);
       reg_write(REG_TIME_LOAD_HI, {16'h0, load_value[47:32]});
       reg_check(REG_TIME_LOAD_HI);
@@ -1085,7 +1157,6 @@
 
   task automatic test_reset();
     apb_result_t result;
-    logic [31:0] value;
     logic [31:0] old_enable;
     int          kind;
 
@@ -1217,7 +1288,7 @@
           join
         end
         begin
-          apb_raw(round % 2, {2'b00, REG_SKEW_WINDOW, 2'b00}, 32'd300, 4'hF, result);
+          apb_raw(1'(round % 2), {2'b00, REG_SKEW_WINDOW, 2'b00}, 32'd300, 4'hF, result);
           judge_access(result, "access at a random reset");
         end
       join
@@ -1247,7 +1318,6 @@
     apb_result_t result;
     longint      length;
     logic [31:0] old_value;
-    logic [31:0] value;
     int          limit;
 
     bring_up(1024, SYNC_PERIOD_RESET, 12, 0);
