@@ -114,10 +114,7 @@ set_output_delay {*}$apb -min 0    [get_ports irq]
 # Resets
 # ----------------------------------------------------------------------------
 
-# The synchronizers are bypassed, so each reset reaches its flops directly
-set_input_delay {*}$trace -max 0 [get_ports trace_rst_n]
-set_input_delay {*}$apb   -max 0 [get_ports presetn]
-# Asynchronous inputs: assertion is bounded to one trace cycle
-set_max_delay $crossing -ignore_clock_latency -from [get_ports {trace_rst_n presetn}]
-# Asynchronous inputs: no hold relation to either clock
-set_false_path -hold -from [get_ports {trace_rst_n presetn}]
+# Both resets are held high while the chains shift, so that no flop is
+# cleared under a shift. With the synchronizers bypassed, the reset pins
+# would otherwise reach the handshake outputs through their reset gating.
+set_case_analysis 1 [get_ports {trace_rst_n presetn}]

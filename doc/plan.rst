@@ -277,6 +277,15 @@ The phase error is computed in the accumulate stage and the rate update in the
 next stage. The new rate is forwarded into the multiplier, and the link is
 held only until it is there (section 2).
 
+The loop is a first-order loop with a gain of 2^-GAIN_SHIFT per marker. It is
+stable and free of overshoot when ``GAIN_SHIFT`` is at least log2(SYNC_PERIOD)
+plus one (12 for the reset period of 2000). A smaller shift lets the rate
+swing, because the correction of one period overshoots the error. A cluster
+whose rate is wrong by half or more of the true rate has a phase error of half
+a period or more at every marker, so it alternates between cases 4 and 2 and
+is never trimmed. ``NOMINAL_RATE`` must therefore be within half of every
+cluster's true rate.
+
 4.5 Aging
 ---------
 
@@ -535,7 +544,7 @@ shift      1            1              both 10 ns                  scan shift
 =========  ===========  =============  ==========================  ==========
 
 ``test_mode`` bypasses the reset synchronizers and turns every clock gate on.
-Every flip-flop is a scan flip-flop except those of the reset synchronizers.
+Both reset pins are held high while the chains shift. Every flip-flop is a scan flip-flop except those of the reset synchronizers.
 Clock gates are the kit's ICG behind ``tsm_clock_gate``, and they are used
 only on wide register groups that load rarely. Each partition has four scan
 chains and the top has eight at its pins. A chain never mixes the two clocks.
@@ -594,6 +603,32 @@ Level        Signal layers    Supply layers    Pins      IR-drop share
 partitions   M1 to M6         M5, M6           M6        1.0%
 top          M1 to M7         M7 to M9                   2.0%
 ===========  ===============  ===============  ========  =============
+
+12.1 Trial outline
+------------------
+
+The trial netlists are larger than the first estimate, so the outline is
+larger than 370 x 185 um. Each core is derived from its scan netlist's cell
+area and the specification's utilization, keeps a 1.08 um margin to the die,
+and is snapped to 2.16 um in height and 0.432 um in width, so that the pin
+tracks of the mirrored slices line up at the top. The derivation is given in
+the following table.
+
+===========  ==========================================================  ===================
+Level        Core area                                                   Die (um)
+===========  ==========================================================  ===================
+slice        6,576 um2 / 0.53 + 4 SRAM keep-outs of 18.88 x 43.08 um     171.072 x 95.04
+             = 15,662 um2, at the 150:80 aspect
+merger       3,703 um2 / 0.50 = 7,405 um2, at the 44:120 aspect          54.432 x 144.72
+top          two slices, two 11.88 um channels and the merger column     422.496 x 218.16
+             wide; two slices and a channel, or the merger with the
+             egress and control regions, high
+===========  ==========================================================  ===================
+
+The top is 1.94:1. Its channels are 11.88 um wide, because each partition is
+moved onto the routing grid by a few hundredths of a micrometre when it is
+placed, and the widest channel measured in the placed top is 11.90 um. The
+outline is set finally at RTL freeze.
 
 13 Timing plan
 ==============

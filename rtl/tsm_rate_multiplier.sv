@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// tsm_rate_multiplier.sv : two-stage rate times delta multiplier
+// tsm_rate_multiplier.sv : rate times delta reduced to two rows
 // ----------------------------------------------------------------------------
 module tsm_rate_multiplier
   import tsm_pkg::*;
@@ -7,7 +7,8 @@ module tsm_rate_multiplier
   input  logic                        clk,
   input  logic [RATE_W-1:0]           rate,
   input  logic [DELTA_W-1:0]          delta,
-  output logic [RATE_W+DELTA_W-1:0]   product
+  output logic [RATE_W+DELTA_W-1:0]   sum_row,
+  output logic [RATE_W+DELTA_W-1:0]   carry_row
 );
 
   localparam int PRODUCT_W = RATE_W + DELTA_W;
@@ -31,14 +32,15 @@ module tsm_rate_multiplier
   row_t level2  [6];
   row_t level3  [4];
   row_t level4  [3];
-  row_t sum_row;
-  row_t carry_row;
-  row_t sum_q;
-  row_t carry_q;
+  row_t sum_next;
+  row_t carry_next;
 
   // --------------------------------------------------------------------------
-  // First stage: partial products reduced to two rows
+  // Partial products reduced to two rows
   // --------------------------------------------------------------------------
+  // The rows are registered and added in the next stage together with the
+  // accumulator. No carry is lost at the top of a row, because the rows
+  // always add up to the product, which is below 2^PRODUCT_W.
   always_comb begin
     for (int j = 0; j < DELTA_W; j++) begin
       partial[j] = (PRODUCT_W'(rate) & {PRODUCT_W{delta[j]}}) << j;
@@ -62,19 +64,12 @@ module tsm_rate_multiplier
     compress(level3[0], level3[1], level3[2], level4[0], level4[1]);
     level4[2] = level3[3];
 
-    compress(level4[0], level4[1], level4[2], sum_row, carry_row);
+    compress(level4[0], level4[1], level4[2], sum_next, carry_next);
   end
 
   always_ff @(posedge clk) begin
-    sum_q   <= sum_row;
-    carry_q <= carry_row;
-  end
-
-  // --------------------------------------------------------------------------
-  // Second stage: carry-propagate add
-  // --------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    product <= sum_q + carry_q;
+    sum_row   <= sum_next;
+    carry_row <= carry_next;
   end
 
 endmodule

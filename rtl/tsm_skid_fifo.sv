@@ -38,6 +38,8 @@ module tsm_skid_fifo
   logic [FLIT_CHECK_LSB-1:0] slot [DEPTH];
   logic [CHECK_W-1:0]        slot_syndrome [DEPTH];
   logic [PTR_W-1:0]          read_ptr;
+  logic [DEPTH-1:0]          read_slot;
+  logic [CHECK_W-1:0]        head_syndrome;
   logic [PTR_W-1:0]          write_ptr;
   logic [FILL_W-1:0]         fill;
   logic [FILL_W-1:0]         fill_next;
@@ -51,10 +53,18 @@ module tsm_skid_fifo
   // --------------------------------------------------------------------------
   // Bypass and head
   // --------------------------------------------------------------------------
-  assign empty        = fill == '0;
+  // The syndrome is on the path to the decode decision, so it is selected
+  // by a one-hot copy of the read pointer, and empty is a flop of its own.
+  always_comb begin
+    head_syndrome = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      head_syndrome = head_syndrome | (slot_syndrome[k] & {CHECK_W{read_slot[k]}});
+    end
+  end
+
   assign out_valid    = in_valid | !empty;
   assign out_data     = empty ? in_data : slot[read_ptr];
-  assign out_syndrome = empty ? in_syndrome : slot_syndrome[read_ptr];
+  assign out_syndrome = empty ? in_syndrome : head_syndrome;
 
   assign pop  = out_take & !empty;
   assign push = in_valid & !(out_take & empty);
@@ -98,17 +108,21 @@ module tsm_skid_fifo
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_ptr  <= '0;
+      read_slot <= DEPTH'(1);
       write_ptr <= '0;
       fill      <= '0;
+      empty     <= 1'b1;
       in_ready  <= 1'b0;
     end else begin
       if (pop) begin
-        read_ptr <= read_ptr + 1'b1;
+        read_ptr  <= read_ptr + 1'b1;
+        read_slot <= {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
       end
       if (push) begin
         write_ptr <= write_ptr + 1'b1;
       end
       fill     <= fill_next;
+      empty    <= out_take ? (fill_take == '0) : (fill_hold == '0);
       in_ready <= out_take ? ready_take : ready_hold;
     end
   end
@@ -121,5 +135,11 @@ module tsm_skid_fifo
 
   skid_take_needs_flit : assert property (@(posedge clk) disable iff (!rst_n)
     !out_take || out_valid);
+
+  skid_empty_matches_fill : assert property (@(posedge clk) disable iff (!rst_n)
+    empty == (fill == '0));
+
+  skid_slot_matches_pointer : assert property (@(posedge clk) disable iff (!rst_n)
+    read_slot == (DEPTH'(1) << read_ptr));
 
 endmodule

@@ -17,7 +17,10 @@ module tsm_slice_counters
   output logic [31:0]                 reg_rdata
 );
 
+  localparam int HALF_W = COUNT_W / 2;
+
   logic [SLICE_COUNTERS-1:0][COUNT_W-1:0] count;
+  logic [SLICE_COUNTERS-1:0]              low_full;
   logic [REG_ADDR_W-4:0]                  slice_block;
   logic                                   block_hit;
   logic [2:0]                             index;
@@ -35,15 +38,21 @@ module tsm_slice_counters
   // Counters
   // --------------------------------------------------------------------------
   // A clearing write and an event in the same cycle leave the count at one.
+  // Each count is incremented in two halves. A flag register records a full
+  // low half, so that no carry runs through all the bits.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count <= '0;
+      count    <= '0;
+      low_full <= '0;
     end else begin
       for (int i = 0; i < SLICE_COUNTERS; i++) begin
         if (reg_write && word_hit && index == 3'(i)) begin
-          count[i] <= COUNT_W'(event_pulse[i]);
-        end else if (event_pulse[i] && !(&count[i])) begin
-          count[i] <= count[i] + 1'b1;
+          count[i]    <= COUNT_W'(event_pulse[i]);
+          low_full[i] <= 1'b0;
+        end else if (event_pulse[i] && !(low_full[i] && (&count[i][COUNT_W-1:HALF_W]))) begin
+          count[i][HALF_W-1:0]       <= count[i][HALF_W-1:0] + 1'b1;
+          count[i][COUNT_W-1:HALF_W] <= count[i][COUNT_W-1:HALF_W] + HALF_W'(low_full[i]);
+          low_full[i]                <= count[i][HALF_W-1:0] == {{(HALF_W - 1){1'b1}}, 1'b0};
         end
       end
     end

@@ -51,6 +51,7 @@ module tsm_slice_front
 
   output logic                              front_idle,
 
+  // Clock gate override for scan
   input  logic                              test_mode
 );
 
@@ -67,9 +68,11 @@ module tsm_slice_front
   logic [FIELD_W-1:0]          dec_fields;
   logic [1:0]                  dec_kind;
   logic [2:0]                  dec_cluster;
+  logic [CLUSTERS-1:0]         dec_select;
   logic [DELTA_W-1:0]          dec_delta;
   logic [4:0]                  dec_field_fix;
   logic [CLUSTERS-1:0]         marker_ahead;
+  logic [CLUSTERS-1:0]         marker_later;
   logic [CLUSTERS-1:0]         packet_blocked;
   logic [5:0]                  guess_blocked;
   logic [5:0]                  guess_select;
@@ -94,6 +97,8 @@ module tsm_slice_front
   logic [DELTA_W-1:0]          mul2_delta;
   logic [PAYLOAD_W-1:0]        mul2_payload;
   logic                        mul2_corrected;
+  logic [PRODUCT_W-1:0]        mul2_product_sum;
+  logic [PRODUCT_W-1:0]        mul2_product_carry;
 
   // Accumulate stage
   logic                        sum_valid;
@@ -103,7 +108,6 @@ module tsm_slice_front
   logic [DELTA_W-1:0]          sum_delta;
   logic [PAYLOAD_W-1:0]        sum_payload;
   logic                        sum_corrected;
-  logic [PRODUCT_W-1:0]        sum_product;
 
   logic                        update_busy;
   logic [SLICE_COUNTERS-1:0]   event_pulse;
@@ -147,17 +151,23 @@ module tsm_slice_front
   assign dec_delta     = dec_fields[FLIT_CLUSTER_LSB-PAYLOAD_W-1:0];
   assign dec_field_fix = dec_fields[FIELD_W-1:FLIT_CLUSTER_LSB-PAYLOAD_W] ^ head_data[FLIT_CHECK_LSB-1:FLIT_CLUSTER_LSB];
 
+  assign dec_select = CLUSTERS'(1) << dec_cluster;
+
   // Rate forwarding hold. A flit waits while a marker of its cluster is
   // ahead of the rate update stage, so that it reads the updated rate at the
   // first multiply stage. Markers take no queue entry and skip the
-  // cluster_ready test.
-  always_comb begin
-    for (int c = 0; c < CLUSTERS; c++) begin
-      marker_ahead[c] = (mul1_valid & (mul1_kind == KIND_MARKER) & mul1_select[c])
-                      | (mul2_valid & (mul2_kind == KIND_MARKER) & mul2_select[c])
-                      | (sum_valid  & (sum_kind  == KIND_MARKER) & sum_select[c]);
+  // cluster_ready test. The markers in the second multiply and accumulate
+  // stages are collected a cycle ahead.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      marker_later <= '0;
+    end else begin
+      marker_later <= ((mul1_valid && mul1_kind == KIND_MARKER) ? mul1_select : '0)
+                    | ((mul2_valid && mul2_kind == KIND_MARKER) ? mul2_select : '0);
     end
   end
+
+  assign marker_ahead = marker_later | ((mul1_valid && mul1_kind == KIND_MARKER) ? mul1_select : '0);
 
   assign packet_blocked = marker_ahead | ~cluster_ready;
 
@@ -200,7 +210,7 @@ module tsm_slice_front
   always_ff @(posedge clk) begin
     mul1_kind      <= dec_kind;
     mul1_cluster   <= dec_cluster;
-    mul1_select    <= CLUSTERS'(1) << dec_cluster;
+    mul1_select    <= dec_select;
     mul1_delta     <= dec_delta;
     mul1_payload   <= head_data[PAYLOAD_W-1:0];
     mul1_syndrome  <= head_syndrome;
@@ -236,10 +246,11 @@ module tsm_slice_front
   // Rate multiply
   // --------------------------------------------------------------------------
   tsm_rate_multiplier u_multiplier (
-    .clk     (clk),
-    .rate    (mul1_rate),
-    .delta   (mul1_delta),
-    .product (sum_product)
+    .clk       (clk),
+    .rate      (mul1_rate),
+    .delta     (mul1_delta),
+    .sum_row   (mul2_product_sum),
+    .carry_row (mul2_product_carry)
   );
 
   // --------------------------------------------------------------------------
@@ -261,12 +272,16 @@ module tsm_slice_front
     .sync_period         (sync_period),
     .rate_valid          (mul1_valid),
     .rate_select         (mul1_select),
+    .decode_cluster      (dec_cluster),
     .rate                (mul1_rate),
     .read_valid          (mul2_valid),
+    .read_cluster        (mul2_cluster),
     .read_select         (mul2_select),
     .read_delta          (mul2_delta),
     .read_epoch          (mul2_payload[33:32]),
     .read_sample         (mul2_payload[COUNT_W-1:0]),
+    .product_sum         (mul2_product_sum),
+    .product_carry       (mul2_product_carry),
     .flit_valid          (sum_valid),
     .flit_kind           (sum_kind),
     .flit_cluster        (sum_cluster),
@@ -274,7 +289,6 @@ module tsm_slice_front
     .flit_delta          (sum_delta),
     .flit_payload        (sum_payload),
     .flit_corrected      (sum_corrected),
-    .flit_product        (sum_product),
     .entry_valid         (entry_valid),
     .entry_cluster       (entry_cluster),
     .entry_pkt           (entry_pkt),

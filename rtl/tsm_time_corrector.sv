@@ -23,14 +23,18 @@ module tsm_time_corrector
   // Rate and early state read in the first multiply stage
   input  logic                              rate_valid,
   input  logic [CLUSTERS-1:0]               rate_select,
+  input  logic [2:0]                        decode_cluster,
   output logic [RATE_W-1:0]                 rate,
 
-  // State read in the second multiply stage
+  // Accumulator add and state read in the second multiply stage
   input  logic                              read_valid,
+  input  logic [2:0]                        read_cluster,
   input  logic [CLUSTERS-1:0]               read_select,
   input  logic [DELTA_W-1:0]                read_delta,
   input  logic [1:0]                        read_epoch,
   input  logic [COUNT_W-1:0]                read_sample,
+  input  logic [RATE_W+DELTA_W-1:0]         product_sum,
+  input  logic [RATE_W+DELTA_W-1:0]         product_carry,
 
   // Accumulate stage
   input  logic                              flit_valid,
@@ -40,7 +44,6 @@ module tsm_time_corrector
   input  logic [DELTA_W-1:0]                flit_delta,
   input  logic [PAYLOAD_W-1:0]              flit_payload,
   input  logic                              flit_corrected,
-  input  logic [RATE_W+DELTA_W-1:0]         flit_product,
 
   // Entry and cluster state
   output logic                              entry_valid,
@@ -53,25 +56,64 @@ module tsm_time_corrector
   output logic                              update_busy
 );
 
-  localparam int TRIM_W = PERIOD_W + FRAC_W;
-  localparam int LOW_W  = RATE_W + DELTA_W;
-  localparam int HIGH_W = ACC_W - LOW_W;
-  localparam int SPAN_W = ACC_W - 32;
+  localparam int TRIM_W  = PERIOD_W + FRAC_W;
+  localparam int LOW_W   = RATE_W + DELTA_W;
+  localparam int HIGH_W  = ACC_W - LOW_W;
+  localparam int GROUP_W = (HIGH_W - 1) / 3;
+  localparam int THIRD_W    = TIME_W / 3;
+  localparam int HALF_LOW_W = LOW_W / 2;
+  localparam int CARRY_W    = LOW_W / 3;
+  localparam int SPAN_W  = TIME_W - PERIOD_W + 1;
 
-  localparam logic [FRAC_W-1:0] FRAC_ONES = '1;
-
-  // 3:2 compressor, so that a sum of three terms takes a single carry chain.
-  // The free bit of the carry row holds a + b + c + 1.
-  function automatic logic [2*ACC_W-1:0] compress(
-    input logic [ACC_W-1:0] a,
-    input logic [ACC_W-1:0] b,
-    input logic [ACC_W-1:0] c
+  // a before b, the sign of the 48-bit difference, from the borrow into its
+  // top bit. Each upper third is compared with both borrows in, and the
+  // borrow from below picks one. Comparisons are used in place of a wide
+  // subtraction, which synthesis maps as a separate block without the
+  // timing of the path around it.
+  function automatic logic is_before(
+    input logic [TIME_W-1:0] a,
+    input logic [TIME_W-1:0] b
   );
-    logic [ACC_W-1:0] half_sum;
-    logic [ACC_W-2:0] half_carry;
-    half_sum   = a ^ b ^ c;
-    half_carry = (a[ACC_W-2:0] & b[ACC_W-2:0]) | ((a[ACC_W-2:0] | b[ACC_W-2:0]) & c[ACC_W-2:0]);
-    return {half_sum, half_carry, 1'b1};
+    logic middle_borrow;
+    logic top_borrow;
+    middle_borrow = (a[THIRD_W-1:0] < b[THIRD_W-1:0]) ? (a[2*THIRD_W-1:THIRD_W] <= b[2*THIRD_W-1:THIRD_W])
+                                                     : (a[2*THIRD_W-1:THIRD_W] < b[2*THIRD_W-1:THIRD_W]);
+    top_borrow    = middle_borrow ? (a[TIME_W-2:2*THIRD_W] <= b[TIME_W-2:2*THIRD_W])
+                                  : (a[TIME_W-2:2*THIRD_W] < b[TIME_W-2:2*THIRD_W]);
+    return a[TIME_W-1] ^ b[TIME_W-1] ^ top_borrow;
+  endfunction
+
+  // a + b of two rows below the top bit, split in halves. The upper half is
+  // added with both carries in, and the carry out of the lower half picks
+  // one. a - ~b is a + b + 1 written as a single two-input operator.
+  function automatic logic [LOW_W-1:0] add_rows(
+    input logic [LOW_W-1:0] a,
+    input logic [LOW_W-1:0] b
+  );
+    logic [HALF_LOW_W-1:0]        low_sum;
+    logic [LOW_W-HALF_LOW_W-1:0]  high_plain;
+    logic [LOW_W-HALF_LOW_W-1:0]  high_plus;
+    low_sum    = a[HALF_LOW_W-1:0] + b[HALF_LOW_W-1:0];
+    high_plain = a[LOW_W-1:HALF_LOW_W] + b[LOW_W-1:HALF_LOW_W];
+    high_plus  = a[LOW_W-1:HALF_LOW_W] - ~b[LOW_W-1:HALF_LOW_W];
+    return {(~b[HALF_LOW_W-1:0] < a[HALF_LOW_W-1:0]) ? high_plus : high_plain, low_sum};
+  endfunction
+
+  // Carry out of a + b, which is the comparison ~b < a. Each upper third is
+  // compared with both carries in, and the carry from below picks one.
+  function automatic logic carry_out(
+    input logic [LOW_W-1:0] a,
+    input logic [LOW_W-1:0] b
+  );
+    logic [LOW_W-1:0] b_inverse;
+    logic             low_carry;
+    logic             middle_carry;
+    b_inverse    = ~b;
+    low_carry    = b_inverse[CARRY_W-1:0] < a[CARRY_W-1:0];
+    middle_carry = low_carry ? (b_inverse[2*CARRY_W-1:CARRY_W] <= a[2*CARRY_W-1:CARRY_W])
+                             : (b_inverse[2*CARRY_W-1:CARRY_W] < a[2*CARRY_W-1:CARRY_W]);
+    return middle_carry ? (b_inverse[LOW_W-1:2*CARRY_W] <= a[LOW_W-1:2*CARRY_W])
+                        : (b_inverse[LOW_W-1:2*CARRY_W] < a[LOW_W-1:2*CARRY_W]);
   endfunction
 
   // a + b + carry_in == 0 and == all ones, without a carry chain. Each bit
@@ -95,6 +137,28 @@ module tsm_time_corrector
             zeros_above & zero_miss[0], ones_above & ones_miss[0]};
   endfunction
 
+  // All-ones flags of the three groups below the top bit of the high part
+  function automatic logic [2:0] group_ones(
+    input logic [3*GROUP_W-1:0] value
+  );
+    return {&value[3*GROUP_W-1:2*GROUP_W], &value[2*GROUP_W-1:GROUP_W], &value[GROUP_W-1:0]};
+  endfunction
+
+  // High part plus one. Each group adds the carry of the groups below it,
+  // taken from their all-ones flags, so no carry runs across the whole part.
+  function automatic logic [HIGH_W-1:0] step_up(
+    input logic [HIGH_W-1:0] value,
+    input logic [2:0]        ones
+  );
+    logic [GROUP_W-1:0] low_group;
+    logic [GROUP_W-1:0] middle_group;
+    logic [GROUP_W-1:0] upper_group;
+    low_group    = value[GROUP_W-1:0] + 1'b1;
+    middle_group = value[2*GROUP_W-1:GROUP_W] + GROUP_W'(ones[0]);
+    upper_group  = value[3*GROUP_W-1:2*GROUP_W] + GROUP_W'(ones[0] & ones[1]);
+    return {value[HIGH_W-1:3*GROUP_W] ^ {(HIGH_W - 3 * GROUP_W){&ones}}, upper_group, middle_group, low_group};
+  endfunction
+
   // Per-cluster state
   logic [CLUSTERS-1:0][ACC_W-1:0]     accumulator;
   logic [CLUSTERS-1:0][RATE_W-1:0]    cluster_rate;
@@ -108,25 +172,37 @@ module tsm_time_corrector
   // Early state read, first multiply stage
   logic                               early_hit_flit;
   logic                               early_hit_age;
+  logic                               early_hit_write;
+  logic                               rate_hit_write;
+  logic                               rate_hit_next;
+  logic                               read_hit_next;
+  logic                               started_next;
+  logic                               base_from_sum;
+  logic                               base_from_time;
+  logic                               base_from_read;
+  logic [CLUSTERS-1:0]                rate_open;
   logic [ACC_W-1:0]                   early_acc_read;
   logic [TIME_W-1:0]                  early_last_read;
   logic [ACC_W-1:0]                   early_acc;
   logic [TIME_W-1:0]                  early_last;
 
-  // State read, second multiply stage
+  // Accumulator add and state read, second multiply stage
   logic                               read_hit_flit;
   logic                               read_hit_age;
+  logic [ACC_W-1:0]                   acc_base;
+  logic [LOW_W-1:0]                   low_half_sum;
+  logic [LOW_W:0]                     low_half_carry;
+  logic [LOW_W-1:0]                   low_sum;
+  logic                               low_carry;
+  logic [ACC_W-1:0]                   acc_sum;
   logic [COUNT_W-1:0]                 count_read;
   logic                               started_read;
   logic                               synced_read;
-  logic [TIME_W-1:0]                  gap_read;
-  logic [TIME_W-1:0]                  gap_aged;
   logic                               pulse_write;
 
   // Accumulate stage
   logic [ACC_W-1:0]                   acc_now;
   logic [TIME_W-1:0]                  last_now;
-  logic [TIME_W-1:0]                  gap_now;
   logic [COUNT_W-1:0]                 count_now;
   logic [COUNT_W-1:0]                 target_now;
   logic                               started_now;
@@ -134,36 +210,20 @@ module tsm_time_corrector
   logic [TIME_W-1:0]                  pulse_now;
   logic                               pulse_hit_now;
   logic                               is_marker;
-  logic [LOW_W-1:0]                   product;
-  logic [LOW_W:0]                     acc_low;
-  logic [HIGH_W-1:0]                  acc_high;
-  logic [ACC_W-1:0]                   acc_sum;
+  logic [ACC_W-1:0]                   acc_data;
   logic [TIME_W-1:0]                  raw_time;
-  logic [LOW_W:0]                     gap_low;
-  logic [TIME_W-LOW_W+FRAC_W-1:0]     gap_high;
-  logic [TIME_W-1:0]                  gap_next;
-  logic [TIME_W-1:0]                  horizon_gap;
-  logic [LOW_W:0]                     horizon_low;
-  logic [TIME_W-1:0]                  last_minus_horizon;
   logic                               raw_before_last;
   logic                               raw_before_horizon;
   logic                               last_before_horizon;
-  logic [TIME_W-1:0]                  later_time;
   logic [TIME_W-1:0]                  packet_time;
   logic                               clamp_hit;
   logic                               late;
   logic [COUNT_W-1:0]                 sample;
   logic [COUNT_W-1:0]                 count_next;
   logic                               count_match;
-  logic [2*ACC_W-1:0]                 phase_rows;
-  logic [ACC_W-1:0]                   phase_sum_row;
-  logic [ACC_W-1:0]                   phase_carry_row;
-  // The fraction bits of the phase difference only carry into its integer part
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [32:0]                        phase_low;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [3:0]                         phase_uniform;
   logic [PERIOD_W-1:0]                phase_error;
+  logic                               phase_carry;
+  logic [3:0]                         phase_uniform;
   logic                               phase_far;
   logic                               resync;
   logic                               lost;
@@ -173,10 +233,13 @@ module tsm_time_corrector
   logic [COUNT_W-1:0]                 count_value;
   logic                               last_write;
   logic [TIME_W-1:0]                  last_value;
+  logic [TIME_W-1:0]                  last_clamped;
+  logic [TIME_W-1:0]                  last_write_value;
 
   // Rate update stage
   logic                               update_valid;
   logic [CLUSTERS-1:0]                update_select;
+  logic [2:0]                         update_cluster;
   logic                               update_decide;
   logic                               update_stale;
   logic                               update_lost;
@@ -184,12 +247,14 @@ module tsm_time_corrector
   logic                               update_far;
   logic [TIME_W-1:0]                  update_pulse;
   logic [TIME_W-1:0]                  update_time;
+  logic [TIME_W-1:0]                  update_last;
   logic [PERIOD_W-1:0]                half_period;
   logic signed [PERIOD_W:0]           error_wide;
   logic signed [PERIOD_W:0]           half_wide;
   logic                               error_large;
   logic                               accept;
   logic                               reject;
+  logic [TIME_W-1:0]                  update_last_value;
   logic [RATE_W-1:0]                  rate_now;
   logic signed [TRIM_W-1:0]           trim_base;
   logic [TRIM_W-1:0]                  trim;
@@ -202,43 +267,86 @@ module tsm_time_corrector
   logic                               rate_high;
   logic [RATE_W-1:0]                  new_rate;
 
+  // Write-back of an accepted marker's accumulator and rate
+  logic                               write_valid;
+  logic                               write_rate_valid;
+  logic [CLUSTERS-1:0]                write_select;
+  logic [TIME_W-1:0]                  write_pulse;
+  logic [RATE_W-1:0]                  write_rate;
+
   // Aging
   logic [2:0]                         scan;
   logic [2:0]                         scan_next;
   logic [TIME_W-1:0]                  scan_last;
   logic [TIME_W-1:0]                  age_limit;
-  logic [TIME_W-1:0]                  scan_distance;
   logic                               scan_busy;
   logic                               age;
+  logic [TIME_W-1:0]                  scan_value;
 
   logic [SLICE_COUNTERS-1:0]          event_next;
 
   // --------------------------------------------------------------------------
   // Rate and early state read, first multiply stage
   // --------------------------------------------------------------------------
-  // Accumulator and last time are read two stages ahead, so that their
-  // difference can be formed in the second multiply stage. The flit in the
-  // accumulate stage and the aging scan may write the same cluster in this
-  // cycle, so their values are forwarded. The rate update stage never holds
-  // a marker of this cluster, because markers hold the flits behind them.
+  // Accumulator and last time are read two stages ahead, so that the next
+  // stage can add the accumulator to the product rows. The flit in the
+  // accumulate stage, an accepted marker's write-back and the aging scan may
+  // write the same cluster in this cycle, so their values are forwarded. The
+  // flit ahead is never a marker of this cluster and the rate update stage
+  // never holds one, because markers hold the flits behind them.
+
+  // Hits, a cycle ahead. The rate read gets its own select, which leaves
+  // out a cluster whose rate is being written back.
+  assign rate_hit_next = accept & (|(update_select & started)) & (update_cluster == decode_cluster);
+  assign read_hit_next = read_valid & (read_select == rate_select);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      early_hit_flit  <= 1'b0;
+      early_hit_write <= 1'b0;
+      rate_hit_write  <= 1'b0;
+      rate_open       <= '0;
+      read_hit_flit   <= 1'b0;
+      base_from_sum   <= 1'b0;
+      base_from_time  <= 1'b0;
+      base_from_read  <= 1'b0;
+    end else begin
+      early_hit_flit  <= read_valid & (read_cluster == decode_cluster);
+      early_hit_write <= accept & (update_cluster == decode_cluster);
+      rate_hit_write  <= rate_hit_next;
+      rate_open       <= rate_hit_next ? '0 : CLUSTERS'(1) << decode_cluster;
+      read_hit_flit   <= read_hit_next;
+      base_from_sum   <= read_hit_next & started_next;
+      base_from_time  <= read_hit_next & !started_next;
+      base_from_read  <= !read_hit_next;
+    end
+  end
+
+  assign early_hit_age = age & rate_select[scan];
+
+  // The written-back rate joins the read as a ninth term
   always_comb begin
-    rate            = '0;
+    rate            = rate_hit_write ? write_rate : '0;
     early_acc_read  = '0;
     early_last_read = '0;
     for (int c = 0; c < CLUSTERS; c++) begin
-      rate            = rate | (cluster_rate[c] & {RATE_W{rate_select[c]}});
+      rate            = rate | (cluster_rate[c] & {RATE_W{rate_open[c]}});
       early_acc_read  = early_acc_read | (accumulator[c] & {ACC_W{rate_select[c]}});
       early_last_read = early_last_read | (last_time[c] & {TIME_W{rate_select[c]}});
     end
   end
 
-  assign early_hit_flit = flit_valid & (|(flit_select & rate_select));
-  assign early_hit_age  = age & rate_select[scan];
-
   always_ff @(posedge clk) begin
-    early_acc <= early_hit_flit ? acc_value : early_acc_read;
+    if (early_hit_flit) begin
+      early_acc <= acc_data;
+    end else if (early_hit_write) begin
+      early_acc <= {write_pulse, FRAC_W'(0)};
+    end else begin
+      early_acc <= early_acc_read;
+    end
+
     if (early_hit_flit && last_write) begin
-      early_last <= last_value;
+      early_last <= last_write_value;
     end else if (early_hit_age) begin
       early_last <= age_limit;
     end else begin
@@ -247,8 +355,27 @@ module tsm_time_corrector
   end
 
   // --------------------------------------------------------------------------
-  // State read, second multiply stage
+  // Accumulator add and state read, second multiply stage
   // --------------------------------------------------------------------------
+  assign read_hit_age = age & read_select[scan];
+
+  // acc + R * delta. The product rows cover the low bits only, so the high
+  // bits take an increment chosen by the carry out of the low add. The base
+  // is the accumulator after the flit ahead when that flit is of the same
+  // cluster: its sum, or the time base when it starts the cluster.
+  always_comb begin
+    acc_base = ({ACC_W{base_from_sum}} & acc_now)
+             | ({ACC_W{base_from_time}} & {bcast_time, FRAC_W'(0)})
+             | ({ACC_W{base_from_read}} & early_acc);
+  end
+  assign low_half_sum   = acc_base[LOW_W-1:0] ^ product_sum ^ product_carry;
+  assign low_half_carry = {(acc_base[LOW_W-1:0] & product_sum) | ((acc_base[LOW_W-1:0] | product_sum) & product_carry), 1'b0};
+  assign low_sum        = add_rows(low_half_sum, low_half_carry[LOW_W-1:0]);
+  assign low_carry      = low_half_carry[LOW_W] | carry_out(low_half_sum, low_half_carry[LOW_W-1:0]);
+  assign acc_sum        = {low_carry ? step_up(acc_base[ACC_W-1:LOW_W], group_ones(acc_base[ACC_W-2:LOW_W]))
+                                     : acc_base[ACC_W-1:LOW_W],
+                           low_sum};
+
   always_comb begin
     count_read   = '0;
     started_read = 1'b0;
@@ -260,19 +387,14 @@ module tsm_time_corrector
     end
   end
 
-  assign read_hit_flit = flit_valid & (|(flit_select & read_select));
-  assign read_hit_age  = age & read_select[scan];
-
-  // Integer part of the accumulator minus the last time, for the clamp test
-  assign gap_read = early_acc[ACC_W-1:FRAC_W] - early_last;
-  assign gap_aged = early_acc[ACC_W-1:FRAC_W] - age_limit;
+  assign started_next = !bcast_load & (read_hit_flit | started_read);
 
   // A pulse in this cycle writes the entry that the accumulate stage reads
   assign pulse_write = bcast_pulse & (bcast_epoch == read_epoch);
 
   always_ff @(posedge clk) begin
-    acc_now     <= read_hit_flit ? acc_value : early_acc;
-    started_now <= !bcast_load & (read_hit_flit | started_read);
+    acc_now     <= acc_sum;
+    started_now <= started_next;
     synced_now  <= !bcast_load & ((read_hit_flit & is_marker & resync) | (!read_hit_age & synced_read));
     target_now  <= read_sample - COUNT_W'(read_delta);
 
@@ -285,19 +407,11 @@ module tsm_time_corrector
     end
 
     if (read_hit_flit && last_write) begin
-      last_now <= last_value;
+      last_now <= last_write_value;
     end else if (read_hit_age) begin
       last_now <= age_limit;
     end else begin
       last_now <= early_last;
-    end
-
-    if (read_hit_flit) begin
-      gap_now <= gap_next;
-    end else if (read_hit_age) begin
-      gap_now <= gap_aged;
-    end else begin
-      gap_now <= gap_read;
     end
 
     pulse_now     <= pulse_write ? bcast_time : pulse_time[read_epoch];
@@ -307,38 +421,23 @@ module tsm_time_corrector
   // --------------------------------------------------------------------------
   // Accumulate stage
   // --------------------------------------------------------------------------
+  // acc_now already holds acc + R * delta, so this stage only compares.
   assign is_marker = flit_kind == KIND_MARKER;
-  assign product   = flit_product;
+  assign raw_time  = acc_now[ACC_W-1:FRAC_W];
 
-  // Accumulator add. The product covers the low bits only, so the high bits
-  // take an increment chosen by the carry.
-  assign acc_low  = {1'b0, acc_now[LOW_W-1:0]} + {1'b0, product};
-  assign acc_high = acc_low[LOW_W] ? acc_now[ACC_W-1:LOW_W] + 1'b1 : acc_now[ACC_W-1:LOW_W];
-  assign acc_sum  = {acc_high, acc_low[LOW_W-1:0]};
-  assign raw_time = acc_sum[ACC_W-1:FRAC_W];
+  // Accumulator after a data flit, known early so that the flits behind it
+  // can take it
+  assign acc_data = started_now ? acc_now : {bcast_time, FRAC_W'(0)};
 
-  // Clamp test. raw - last is the registered gap plus an addend below
-  // 2^(LOW_W - FRAC_W) + 1, so its sign needs only the low carry and the
-  // all-ones test of the gap bits above it.
-  assign gap_low         = {1'b0, gap_now[LOW_W-FRAC_W-1:0], acc_now[FRAC_W-1:0]} + {1'b0, product};
-  assign raw_before_last = gap_now[TIME_W-1] ^ (gap_low[LOW_W] & (&gap_now[TIME_W-2:LOW_W-FRAC_W]));
-  assign gap_high        = gap_low[LOW_W] ? gap_now[TIME_W-1:LOW_W-FRAC_W] + 1'b1 : gap_now[TIME_W-1:LOW_W-FRAC_W];
-
-  // Gap left for the next flit of the cluster: zero unless the time is clamped
-  assign gap_next = (started_now & raw_before_last) ? {gap_high, gap_low[LOW_W-1:FRAC_W]} : '0;
-
-  // Horizon test, the same way
-  assign horizon_gap         = acc_now[ACC_W-1:FRAC_W] - bcast_horizon;
-  assign horizon_low         = {1'b0, horizon_gap[LOW_W-FRAC_W-1:0], acc_now[FRAC_W-1:0]} + {1'b0, product};
-  assign raw_before_horizon  = horizon_gap[TIME_W-1] ^ (horizon_low[LOW_W] & (&horizon_gap[TIME_W-2:LOW_W-FRAC_W]));
-  assign last_minus_horizon  = last_now - bcast_horizon;
-  assign last_before_horizon = last_minus_horizon[TIME_W-1];
+  // Clamp and horizon tests
+  assign raw_before_last     = is_before(raw_time, last_now);
+  assign raw_before_horizon  = is_before(raw_time, bcast_horizon);
+  assign last_before_horizon = is_before(last_now, bcast_horizon);
 
   // Packet time. A starting flit takes the time base itself, which is never
   // before the horizon.
-  assign later_time  = raw_before_last ? last_now : raw_time;
-  assign packet_time = started_now ? later_time : bcast_time;
   assign clamp_hit   = started_now & raw_before_last;
+  assign packet_time = last_write_value;
   assign late        = bcast_horizon_valid & started_now & (raw_before_last ? last_before_horizon : raw_before_horizon);
 
   // Marker count
@@ -346,16 +445,13 @@ module tsm_time_corrector
   assign count_next  = count_now + COUNT_W'(flit_delta);
   assign count_match = count_now == target_now;
 
-  // Phase error p - m. The integer part of {p, all ones} - (acc + R * delta)
-  // is exactly p - m. Only its low PERIOD_W bits are kept, with a flag for a
-  // value outside their signed range, which is found without the full add.
-  assign phase_rows      = compress({pulse_now, FRAC_ONES}, ~acc_now, ~ACC_W'(product));
-  assign phase_sum_row   = phase_rows[2*ACC_W-1:ACC_W];
-  assign phase_carry_row = phase_rows[ACC_W-1:0];
-  assign phase_low       = {1'b0, phase_sum_row[31:0]} + {1'b0, phase_carry_row[31:0]} + 33'd1;
-  assign phase_uniform   = sum_is_uniform(phase_sum_row[ACC_W-1:32], phase_carry_row[ACC_W-1:32]);
-  assign phase_error     = {phase_sum_row[32] ^ phase_carry_row[32] ^ phase_low[32], phase_low[31:FRAC_W]};
-  assign phase_far       = phase_low[32] ? !(phase_uniform[1] | phase_uniform[0]) : !(phase_uniform[3] | phase_uniform[2]);
+  // Phase error p - m. Only its low PERIOD_W bits are kept, with a flag for a
+  // value outside their signed range, which is found without the full
+  // subtraction.
+  assign phase_error   = pulse_now[PERIOD_W-1:0] - raw_time[PERIOD_W-1:0];
+  assign phase_carry   = pulse_now[PERIOD_W-2:0] >= raw_time[PERIOD_W-2:0];
+  assign phase_uniform = sum_is_uniform(pulse_now[TIME_W-1:PERIOD_W-1], ~raw_time[TIME_W-1:PERIOD_W-1]);
+  assign phase_far     = phase_carry ? !(phase_uniform[1] | phase_uniform[0]) : !(phase_uniform[3] | phase_uniform[2]);
 
   // Marker cases. A start counts as not synced. The choice between a
   // discard for a large error and an accepted marker waits for the rate
@@ -366,31 +462,27 @@ module tsm_time_corrector
   assign use_pulse = is_marker & (resync | lost);
 
   // Values written for the flit's cluster
-  always_comb begin
-    if (use_pulse) begin
-      acc_value = {pulse_now, FRAC_W'(0)};
-    end else if (started_now) begin
-      acc_value = acc_sum;
-    end else begin
-      acc_value = {bcast_time, FRAC_W'(0)};
-    end
-  end
-
+  assign acc_value   = use_pulse ? {pulse_now, FRAC_W'(0)} : acc_data;
   assign count_value = use_pulse ? sample : count_next;
 
   // A start sets the last time to the start time, so that a stale value from
-  // before a load never holds the cluster's time back.
+  // before a load never holds the cluster's time back. The clamp decides
+  // last, so it picks between last_now and the unclamped value at the end.
   assign last_write = !started_now | !is_marker | (!pulse_hit_now & synced_now);
 
   always_comb begin
     if (started_now) begin
-      last_value = later_time;
+      last_value = raw_time;
     end else if (is_marker && pulse_hit_now) begin
       last_value = pulse_now;
     end else begin
       last_value = bcast_time;
     end
   end
+
+  assign last_clamped     = started_now ? last_now : last_value;
+  assign last_write_value = raw_before_last ? last_clamped : last_value;
+
   // --------------------------------------------------------------------------
   // Entry
   // --------------------------------------------------------------------------
@@ -420,23 +512,29 @@ module tsm_time_corrector
 
   always_ff @(posedge clk) begin
     update_select  <= flit_select;
+    update_cluster <= flit_cluster;
     update_decide  <= decide;
     update_stale   <= !pulse_hit_now;
     update_lost    <= lost;
     update_error   <= phase_error;
     update_far     <= phase_far;
     update_pulse   <= pulse_now;
-    update_time    <= later_time;
+    update_time    <= last_write_value;
+    update_last    <= last_now;
   end
 
   // An error outside the signed range of PERIOD_W bits is at least half of
   // any sync period, so the magnitude test and the trim need only those bits.
   assign half_period = sync_period >> 1;
-  assign error_wide  = {update_error[PERIOD_W-1], update_error[PERIOD_W-1:0]};
+  assign error_wide  = {update_error[PERIOD_W-1], update_error};
   assign half_wide   = (PERIOD_W + 1)'(half_period);
   assign error_large = update_far | (error_wide >= half_wide) | (error_wide <= -half_wide);
   assign accept      = update_valid & update_decide & !error_large;
   assign reject      = update_valid & update_decide & error_large;
+
+  // Last time of a deciding marker's cluster: the marker's time when
+  // accepted, else unchanged
+  assign update_last_value = accept ? update_time : update_last;
 
   always_comb begin
     rate_now = '0;
@@ -445,7 +543,7 @@ module tsm_time_corrector
     end
   end
 
-  assign trim_base = {update_error[PERIOD_W-1:0], FRAC_W'(0)};
+  assign trim_base = {update_error, FRAC_W'(0)};
   assign trim      = trim_base >>> gain_shift;
 
   // Saturated R + trim. The trim bits above the rate are known early, so the
@@ -471,6 +569,31 @@ module tsm_time_corrector
   assign update_busy = update_valid;
 
   // --------------------------------------------------------------------------
+  // Write-back
+  // --------------------------------------------------------------------------
+  // An accepted marker's accumulator and rate are written one cycle after
+  // the rate update stage, so that the clock gate enables come from flops.
+  // The first multiply stage, which reads them in that cycle, takes them
+  // from here. Last time is written in the update stage, because the queues
+  // see it. A cluster that is not started in the update stage keeps
+  // following the nominal rate.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid      <= 1'b0;
+      write_rate_valid <= 1'b0;
+    end else begin
+      write_valid      <= accept;
+      write_rate_valid <= accept & (|(update_select & started));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_select <= update_select;
+    write_pulse  <= update_pulse;
+    write_rate   <= new_rate;
+  end
+
+  // --------------------------------------------------------------------------
   // Aging scan
   // --------------------------------------------------------------------------
   // A cluster in the accumulate or rate update stage is skipped, because its
@@ -479,9 +602,9 @@ module tsm_time_corrector
   // that the test starts from a register.
   assign scan_next     = scan + 1'b1;
   assign age_limit     = {bcast_time[TIME_W-1:TIME_W-2] - 2'd1, bcast_time[TIME_W-3:0]};
-  assign scan_distance = scan_last - age_limit;
   assign scan_busy     = (flit_valid & flit_select[scan]) | (update_valid & update_select[scan]);
-  assign age           = scan_distance[TIME_W-1] & !scan_busy;
+  assign age           = is_before(scan_last, age_limit) & !scan_busy;
+  assign scan_value    = age ? age_limit : scan_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -493,9 +616,9 @@ module tsm_time_corrector
 
   always_ff @(posedge clk) begin
     if (flit_valid && flit_select[scan_next] && last_write) begin
-      scan_last <= last_value;
-    end else if (accept && update_select[scan_next]) begin
-      scan_last <= update_time;
+      scan_last <= last_write_value;
+    end else if (update_valid && update_decide && update_select[scan_next]) begin
+      scan_last <= update_last_value;
     end else begin
       scan_last <= last_time[scan_next];
     end
@@ -505,11 +628,16 @@ module tsm_time_corrector
   // Cluster state
   // --------------------------------------------------------------------------
   // Accumulator, count, last time and rate load rarely, so each group of each
-  // cluster has its own clock gate in place of a hold multiplexer.
+  // cluster has its own clock gate in place of a hold multiplexer. Every gate
+  // enable is a few gates from flops. Last time is clocked for every deciding
+  // marker and every scan turn, and takes its unchanged value when neither
+  // writes.
   for (genvar c = 0; c < CLUSTERS; c++) begin : g_cluster
     logic                flit_write;
     logic                update_write;
-    logic                age_write;
+    logic                scan_write;
+    logic                write_back;
+    logic                rate_back;
     logic                acc_clk;
     logic                count_clk;
     logic                last_clk;
@@ -520,12 +648,14 @@ module tsm_time_corrector
     logic [RATE_W-1:0]   rate_q;
 
     assign flit_write   = flit_valid & flit_select[c];
-    assign update_write = accept & update_select[c];
-    assign age_write    = age & (scan == 3'(c));
+    assign update_write = update_valid & update_decide & update_select[c];
+    assign scan_write   = (scan == 3'(c)) & !scan_busy;
+    assign write_back   = write_valid & write_select[c];
+    assign rate_back    = write_rate_valid & write_select[c];
 
     tsm_clock_gate u_acc_gate (
       .clk       (clk),
-      .enable    (flit_write | update_write),
+      .enable    (flit_write | write_back),
       .test_mode (test_mode),
       .gated_clk (acc_clk)
     );
@@ -539,14 +669,14 @@ module tsm_time_corrector
 
     tsm_clock_gate u_last_gate (
       .clk       (clk),
-      .enable    (!rst_n | (flit_write & last_write) | update_write | age_write),
+      .enable    (!rst_n | (flit_write & last_write) | update_write | scan_write),
       .test_mode (test_mode),
       .gated_clk (last_clk)
     );
 
     tsm_clock_gate u_rate_gate (
       .clk       (clk),
-      .enable    (!started[c] | update_write),
+      .enable    (!started[c] | rate_back),
       .test_mode (test_mode),
       .gated_clk (rate_clk)
     );
@@ -555,7 +685,7 @@ module tsm_time_corrector
       if (flit_write) begin
         acc_q <= acc_value;
       end else begin
-        acc_q <= {update_pulse, FRAC_W'(0)};
+        acc_q <= {write_pulse, FRAC_W'(0)};
       end
     end
 
@@ -563,15 +693,16 @@ module tsm_time_corrector
       count_q <= count_value;
     end
 
+    // The flit's value, which is the latest, is chosen last
     always_ff @(posedge last_clk) begin
-      if (!rst_n) begin
+      if (rst_n && flit_write && last_write) begin
+        last_q <= last_write_value;
+      end else if (!rst_n) begin
         last_q <= '0;
-      end else if (flit_write && last_write) begin
-        last_q <= last_value;
       end else if (update_write) begin
-        last_q <= update_time;
+        last_q <= update_last_value;
       end else begin
-        last_q <= age_limit;
+        last_q <= scan_value;
       end
     end
 
@@ -579,7 +710,7 @@ module tsm_time_corrector
       if (!started[c]) begin
         rate_q <= nominal_rate;
       end else begin
-        rate_q <= new_rate;
+        rate_q <= write_rate;
       end
     end
 
@@ -684,5 +815,8 @@ module tsm_time_corrector
 
   early_not_behind_marker : assert property (@(posedge clk) disable iff (!rst_n)
     !(rate_valid && early_hit_flit && is_marker));
+
+  early_write_private : assert property (@(posedge clk) disable iff (!rst_n)
+    !(rate_valid && early_hit_flit && early_hit_write));
 
 endmodule
