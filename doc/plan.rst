@@ -354,10 +354,12 @@ valid bound, so only late packets can leave.
 -----------
 
 The horizon is ``T - SKEW_WINDOW``, computed once in the top and broadcast with
-the time base. It is valid while the number of cycles since reset or a load of
-``T`` is at least ``SKEW_WINDOW``. That number stops at 2^32 - 1, so it never
-wraps. A write to ``SKEW_WINDOW`` moves the horizon at once, and a larger value
-makes it not valid again until the count reaches it. The horizon is used only
+the time base. It becomes valid once the number of cycles since reset or a
+load of ``T`` reaches ``SKEW_WINDOW``, and stays valid until the next reset or
+load. A write to ``SKEW_WINDOW`` moves the horizon at once. A larger value
+moves it back, so a packet that arrives between the old and the new horizon is
+not late at entry but may leave after newer packets, and the merger then flags
+it late (section 6). The horizon is used only
 in the slices, as the lower limit of an empty cluster's bound and for the late
 rule at entry. The merger releases on bounds alone, because the bounds travel
 behind the packets and the horizon would overtake them.

@@ -2,17 +2,40 @@
 # ----------------------------------------------------------------------------
 # ci.sh : checks run on every landing
 # ----------------------------------------------------------------------------
-set -euo pipefail
+set -uo pipefail
 cd "$(dirname "$0")/.."
+mkdir -p build/ci
+failed=0
 
-# Function: lock, design and bench on the top, mutants once the bench passes
-signoff run signoff/tsm_top.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+# Function checks and the partitions' placement run side by side: 5 + 6 + 4
+# threads on the 15 cores.
+signoff run signoff/tsm_top.toml --only lock,design,bench,coverage,mutants -j 5 \
+  --out build/signoff/ci-function > build/ci/function.log 2>&1 &
+function_job=$!
 
-# Slice through global placement, floorplan and scan targets
-make place-tsm_slice NUM_CORES=8
-make check-floorplan-tsm_slice
+( make place-tsm_slice NUM_CORES=6 && make check-floorplan-tsm_slice && make views-tsm_slice NUM_CORES=6 ) \
+  > build/ci/slice.log 2>&1 &
+slice_job=$!
 
-# Early constraint checks on every level
-make early-tsm_slice
-make early-tsm_merger EARLY_INPUT=synth
-make early-tsm_top EARLY_INPUT=synth
+( make place-tsm_merger NUM_CORES=4 && make check-floorplan-tsm_merger && make views-tsm_merger NUM_CORES=4 ) \
+  > build/ci/merger.log 2>&1 &
+merger_job=$!
+
+for job in function:$function_job slice:$slice_job merger:$merger_job; do
+  if wait "${job#*:}"; then
+    echo "pass  ${job%:*}"
+  else
+    echo "FAIL  ${job%:*} (build/ci/${job%:*}.log)"
+    failed=1
+  fi
+done
+tail -n 12 build/ci/function.log
+
+# Sign-off's early checks: the partitions on their placed databases, the top
+# on its netlist with the partitions' placed views
+make early-tsm_slice > build/ci/early-slice.log 2>&1 || { echo "FAIL  early tsm_slice"; failed=1; }
+make early-tsm_merger > build/ci/early-merger.log 2>&1 || { echo "FAIL  early tsm_merger"; failed=1; }
+make early-tsm_top EARLY_INPUT=synth NUM_CORES=8 > build/ci/early-top.log 2>&1 || { echo "FAIL  early tsm_top"; failed=1; }
+grep -h "^SIGNOFF" build/ci/early-*.log
+
+exit $failed

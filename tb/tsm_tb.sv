@@ -68,6 +68,8 @@ module tsm_tb;
   int drain_length      = 50;
   int fill_length       = 56;
   int burst_flits       = 24;
+  int stream_flits      = 16;
+  int carry_flits       = 65540;
   int load_rounds       = 3;
   int load_directions   = 2;
   int reset_rounds      = 6;
@@ -497,6 +499,9 @@ module tsm_tb;
   bit            horizon_peak_valid = 0;
   time_t         horizon_peak       = '0;
   bit            checks_armed       = 0;
+  bit            pulse_loose        = 0;
+  logic [1:0]    loose_epoch        = '0;
+  int            load_restarts      = 0;
 
   function automatic bit time_exact();
     return t_low == t_high;
@@ -942,6 +947,20 @@ module tsm_tb;
       if (sync_pulse !== 1'b0) fail("sync_pulse is not 0 during trace reset");
       return;
     end
+
+    // Epochs alone, for periods too short to follow T through a load
+    if (pulse_loose) begin
+      if (sync_pulse === 1'b1) begin
+        if (sync_epoch !== loose_epoch + 2'd1) begin
+          if (sync_epoch !== 2'd1 || !load_pending) fail($sformatf("sync_epoch %0d after %0d", sync_epoch, loose_epoch));
+          load_restarts++;
+        end
+        loose_epoch = sync_epoch;
+        pulses_seen++;
+      end
+      return;
+    end
+
     expected = 0;
     if (time_exact() && (model_period & PERIOD_MASK) != 0 && !anchor_pending) begin
       expected = (t_low == previous_pulse + time_t'(model_period & PERIOD_MASK));

@@ -146,6 +146,8 @@
     int             tag;
     int             clusters [4] = '{5, 12, 23, 30};
     int             window;
+    longint         first_out;
+    longint         last_out;
 
     window = 120;
     bring_up(window, 1024, 11, 1);
@@ -240,6 +242,60 @@
     end
     end_case();
 
+    begin_case("DR3", "one slice at a packet a cycle past the bound of an empty stream");
+    // Slice 2 is moved ahead by markers alone, so its merger FIFO stays empty
+    // and the merger holds slice 3's stream against slice 2's bound
+    trace_reset(64);
+    wait_pclk(6);
+    reg_write(REG_SKEW_WINDOW, 32'(window));
+    reg_write(REG_SYNC_PERIOD, 32'd1024);
+    reg_write(REG_GAIN_SHIFT, 32'd11);
+    reg_write(REG_CTRL, 32'h1);
+    wait_pulse();
+    wait_cycles(10);
+    for (int cluster = 0; cluster < cluster_total; cluster++) begin
+      if (cluster / CLUSTERS == 2) send_marker(cluster, 1, 32'h0, epoch_expected, 0, 0);
+      else send_data(cluster, 1, 0);
+    end
+    wait_all_out(4000);
+    target = t_low + 300;
+    epoch  = epoch_expected + 2'd1;
+    if (latest_pulse(epoch, pulse_time)) fail($sformatf("entry of epoch %0d is already written", epoch));
+    for (int cluster = 0; cluster < cluster_total; cluster++) begin
+      if (cluster / CLUSTERS == 2) begin
+        // Empty entry: the marker only moves last time ahead
+        state = state_of(cluster);
+        delta = delta_to(state, target);
+        send_marker(cluster, delta, state.count + 32'(delta), epoch, 0, 0);
+      end else if (cluster != 30) begin
+        move_cluster(cluster, target, 0);
+      end
+    end
+    wait_cycles(40);
+    state = state_of(30);
+    send_flit(30, KIND_DATA, delta_to(state, t_low + 20), new_payload(30), '0, 700, 1);
+    for (int step = 1; step < stream_flits; step++) begin
+      send_flit(30, KIND_DATA, 1, new_payload(30), '0, 700 + step, 1);
+    end
+    wait_tag(700 + stream_flits - 1, 2000);
+    expect_latency(700, 16, "first packet of the stream");
+    first_out = -1;
+    last_out  = -1;
+    for (int step = 0; step < stream_flits; step++) begin
+      if (!tag_egress.exists(700 + step)) begin
+        fail($sformatf("stream packet %0d never left", step));
+      end else begin
+        if (first_out < 0 || tag_egress[700 + step] < first_out) first_out = tag_egress[700 + step];
+        if (tag_egress[700 + step] > last_out) last_out = tag_egress[700 + step];
+      end
+    end
+    if (last_out - first_out + 1 != longint'(stream_flits)) begin
+      fail($sformatf("%0d packets of cluster 30 took %0d cycles at the egress", stream_flits,
+                     last_out - first_out + 1));
+    end
+    wait_all_out(4000);
+    end_case();
+
     begin_case("latency", "counters after the latency cases");
     quiesce(4000, 1);
     end_case();
@@ -303,6 +359,9 @@
       // Wait until every time below is in the past, so that the packets leave late at once
       wait_cycles(1500 + 4100 * (pattern + 1));
       for (int cluster = 0; cluster < cluster_total; cluster++) begin
+        // A delta of 3 takes either product one or two LSBs short of an integer,
+        // so a wrong low product bit moves the time
+        send_data(cluster, 3, 0);
         send_data(cluster, 1 << (cluster % 12), 0);
         send_data(cluster, 1 << ((cluster + 5) % 11), 0);
       end
@@ -400,6 +459,9 @@
   // ==========================================================================
   task automatic test_resync();
     cluster_state_t state;
+    int             delta;
+    logic [1:0]     epoch;
+    time_t          pulse_time;
 
     bring_up(3000, 2000, 12, 1);
     set_auto_all(30, 60, 1, 500, 10);
@@ -439,6 +501,23 @@
     send_marker(14, 10, 32'h55, 2'd1, 0, 0);
     send_data(14, 10, 0);
     start_all(4000);
+
+    // Synced cluster 14 meets the empty entry of the next epoch, which moves its
+    // last time ahead. A lost-flit marker then sets acc back to the pulse time, so
+    // the data flit behind it is clamped to that last time.
+    epoch = epoch_expected + 2'd1;
+    if (latest_pulse(epoch, pulse_time)) fail($sformatf("entry of epoch %0d is already written", epoch));
+    state = state_of(14);
+    delta = delta_to(state, t_low + 200);
+    send_marker(14, delta, state.count + 32'(delta), epoch, 0, 0);
+    send_marker(14, 5, 32'h0, epoch_expected, 0, 0);
+    send_data(14, 5, 0);
+    wait_all_out(4000);
+    state = state_of(14);
+    if (state.discarded != 1 || state.lost != 1 || state.clamps != 1) begin
+      fail("model: cluster 14 did not see one discard, one lost flit and one clamp");
+    end
+
     wait_pulse();
     wait_cycles(10);
     send_marker(6, 10, 32'h777, epoch_expected, 0, 0);
@@ -762,6 +841,16 @@
     start_all(4000);
     quiesce(4000, 1);
     end_case();
+
+    begin_case("counters", "RESERVED of slice 2 counts past 65535");
+    // With a delta of 0 every packet is late at once, so link 2 runs at one flit a cycle
+    wait_cycles(500);
+    for (int step = 0; step < carry_flits; step++) begin
+      send_flit(16, KIND_RESERVED, 0, new_payload(16), '0, 0, 1);
+    end
+    wait_all_out(carry_flits + 4000);
+    quiesce(4000, 1);
+    end_case();
   endtask
 
   // ==========================================================================
@@ -912,6 +1001,7 @@
                                    8'h2E, 8'h2F, 8'h30, 8'h31, 8'h40, 8'h7F, 8'h80, 8'hC3, 8'hFF};
     time_t       load_value;
     time_t       old_time;
+    int          restarts_seen;
     cluster_state_t state;
     time_t       pulse_time;
     logic [1:0]  epoch;
@@ -986,6 +1076,33 @@
       reg_check(REG_TIME_LO);
       reg_check(REG_TIME_HI);
     end
+    end_case();
+
+    begin_case("apb", "one load for each TIME_LOAD_HI write, with a pulse every third cycle");
+    // Pulses in the middle of the write show each load as a restart of the epoch
+    reg_write(REG_SYNC_PERIOD, 32'd3);
+    wait_cycles(20);
+    loose_epoch = epoch_expected;
+    pulse_loose = 1;
+    restarts_seen = 0;
+    for (int k = 0; k <= load_rounds; k++) begin
+      // Each write starts one pulse later in the cadence than the one before,
+      // so that a restart hides behind a pulse of epoch 0 at most once
+      wait_pulse();
+      wait_cycles(3 * k);
+      load_restarts = 0;
+      reg_write(REG_TIME_LOAD_HI, 32'($urandom));
+      if (load_restarts > 1) fail($sformatf("one TIME_LOAD_HI write restarted the epoch %0d times", load_restarts));
+      restarts_seen += load_restarts;
+    end
+    note($sformatf("%0d of %0d loads showed as a restart of the epoch", restarts_seen, load_rounds + 1));
+    if (restarts_seen < 2) fail("too few loads showed as a restart of the epoch");
+    reg_write(REG_SYNC_PERIOD, 32'd1024);
+    reg_write(REG_TIME_LOAD_HI, 32'h0);
+    pulse_loose = 0;
+    wait_pulse();
+    reg_check(REG_TIME_LO);
+    reg_check(REG_TIME_HI);
     end_case();
 
     begin_case("apb", "read-only words, unmapped words and address bits");
