@@ -1,0 +1,36 @@
+=====================================================================
+Trace timestamp synchronizer and merger: runs
+=====================================================================
+
+1 Table of runs
+===============
+
+Each run that decided something has a record in this folder. Timing is at the
+SS corner with 5% derate and 33 ps setup uncertainty. Placed figures use ideal
+clocks and estimated parasitics. A dash means that the run did not reach the
+stage that gives the figure.
+
+=====  ===========  ==========  =========  ========  ========  =====  =========  =====  ===========  =======
+Run    RTL          Level       Stage      WNS (ps)  TNS (ps)  Hold   Overflow   DRC    Area (um2)   Cells
+=====  ===========  ==========  =========  ========  ========  =====  =========  =====  ===========  =======
+r1     working      tsm_slice   placed     -16.6     -107.0    -      -          -      7,139        56,546
+r1     working      tsm_merger  placed     +100.3    0         -      -          -      3,921        25,961
+r1     working      tsm_top     placed     +66.4     0         -      -          -      1,491        12,030
+r2     198e475      tsm_slice   placed     +16.7     0         -      -          -      6,751        51,683
+r2     3cf1904      tsm_merger  placed     +223.1    0         -      -          -      3,918        25,926
+r2     198e475      tsm_top     placed     +1.4      0         -      -          -      1,497        11,992
+=====  ===========  ==========  =========  ========  ========  =====  =========  =====  ===========  =======
+
+The RTL column gives the commit whose RTL the run used. The merger's RTL did
+not change between 3cf1904 and 198e475. Run r1 used a working copy that was
+not committed.
+
+2 Records
+=========
+
+* r1_trial_placement.rst: cell counts, ``HEAD_DEPTH``, the trial outline and
+  the RTL changes that the worst placed paths called for.
+* r2_placement.rst: every level placed within the period at SS.
+
+The pictures of the placed levels are in pictures/ and short report excerpts
+in excerpts/.
