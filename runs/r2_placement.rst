@@ -60,7 +60,16 @@ that cluster's value is ``T - SKEW_WINDOW``, which is before every time in the
 unit, so the slice picks the same head either way. No test was found that
 reaches it, and it stays listed as a survivor.
 
-4 Not run
+4 The project's own checks on bad input
+=======================================
+
+``scripts/check_floorplan.tcl`` was run on a slice database with one SRAM
+flipped and ``ing_valid`` moved to the north edge. It failed three items
+(macro orientation, keep-out and ingress pin side) and exited with 1. The
+flow's placed checks were run with an SDC that names a port that does not
+exist, and failed "constraints matched" and "endpoints constrained".
+
+5 Not run
 =========
 
 Clock trees, scan chain stitching, routing, hold at FF, transition limits,
