@@ -383,7 +383,50 @@ unflagged release nothing is late in the merger.
 7 Ordering protocol model
 =========================
 
-The ordering protocol models are in ``model/``, and their results follow.
+The release order is checked by two Murphi models in ``model/``, which
+``make model`` runs with rumur outside CI. Each is kept at the smallest size at
+which requests collide, and both take T forward as a free event, so that the
+horizon passes every queued packet.
+
+* The message model has two slices of two clusters, queues and merger FIFOs
+  of two, a fabric that may hold any flit, markers that advance a cluster's
+  time without a packet, and the slice and merger release rules with their
+  credits. A message that a state does not expect is an error.
+* The pipeline model follows one slice cycle by cycle: head entries of two,
+  SRAM slots with a one-cycle read, the two-entry write buffer, the straight
+  path, the order select with the cluster bound rules, the output register,
+  and the merger's head registers and credits, with only the stalls and
+  bypasses of sections 5 and 8.
+
+Both check ownership (a packet is in exactly one place), data (no packet lost
+or released twice), order (unflagged packets leave in time and cluster order),
+that no packet is flagged late while every cluster keeps within the window,
+that a bound never passes its packets, and deadlock. Both pass with the rules
+of this specification: the message model in 2,755,885 states (124 s on two
+threads) and the pipeline model in 1,940,900 states (134 s). The rules that the plan held before its reviews give
+the counterexamples in the following table (``make model-counterexamples``),
+and each is a case of the testbench.
+
+=======================================================  =================================================  ==================
+Rule before the fix                                      Counterexample                                     Bench run
+=======================================================  =================================================  ==================
+horizon applied in the merger                            on-time packet flagged late, packets out of order  order (R2.1)
+late reference reset by a late packet, no flag at entry  packet beyond the window unflagged                 order (DR1)
+late packet released without an egress credit            credit returned to a full slice                    backpressure
+idle cluster's bound not raised to the horizon           deadlock                                           order (R2.1)
+refill reads a slot still in the write buffer            refill of an empty slot, packet lost               backpressure (DR2)
+refilling cluster's bound from its last queued time      bound passes its packet                            backpressure (DR3)
+straight path taken while a refill is under way          packet written to full head entries                backpressure (DR3)
+entry's late test against an older horizon               bound passes its packet                            order (R2.3)
+order state advanced by a late packet, slice             packet released twice                              order (DR1)
+order state advanced by a late packet, merger            bound passes its packet                            order (DR1)
+bypass without a credit check                            deadlock                                           backpressure
+=======================================================  =================================================  ==================
+
+The models leave out the data path (times are ages behind T, the payload is
+not modelled), the rate loop, errors and resets, and they have one slice in
+cycle detail. Larger sizes (three packets in the message model, a deeper age
+range in the pipeline model) run with ``make model-full``.
 
 8 Queues and SRAM banking
 =========================
