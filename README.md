@@ -24,7 +24,8 @@ full `signoff run` are not done yet. The figures below come from commit
 
 Closed:
 
-- specification, interface, review table and reference model;
+- specification, interface, review table and reference model, and the two
+  Murphi models of the release order, which pass (`make model`);
 - full RTL of all three levels, with the testbench's ten runs passing in
   sign-off's `bench` check, coverage and mutants at their bars;
 - constraints by mode, the flow through global and detailed placement at every
