@@ -402,8 +402,8 @@ Both check ownership (a packet is in exactly one place), data (no packet lost
 or released twice), order (unflagged packets leave in time and cluster order),
 that no packet is flagged late while every cluster keeps within the window,
 that a bound never passes its packets, and deadlock. Both pass with the rules
-of this specification: the message model in 2,755,885 states (124 s on two
-threads) and the pipeline model in 1,940,900 states (134 s). The rules that the plan held before its reviews give
+of this specification: the message model in 2,755,885 states (113 s on two
+threads) and the pipeline model in 1,940,900 states (139 s). The rules that the plan held before its reviews give
 the counterexamples in the following table (``make model-counterexamples``),
 and each is a case of the testbench.
 
@@ -412,16 +412,27 @@ Rule before the fix                                      Counterexample         
 =======================================================  =================================================  ==================
 horizon applied in the merger                            on-time packet flagged late, packets out of order  order (R2.1)
 late reference reset by a late packet, no flag at entry  packet beyond the window unflagged                 order (DR1)
-late packet released without an egress credit            credit returned to a full slice                    backpressure
+late head sent by the slice without a merger credit            credit returned to a full slice                    backpressure
 idle cluster's bound not raised to the horizon           deadlock                                           order (R2.1)
 refill reads a slot still in the write buffer            refill of an empty slot, packet lost               backpressure (DR2)
 refilling cluster's bound from its last queued time      bound passes its packet                            backpressure (DR3)
 straight path taken while a refill is under way          packet written to full head entries                backpressure (DR3)
 entry's late test against an older horizon               bound passes its packet                            order (R2.3)
-order state advanced by a late packet, slice             packet released twice                              order (DR1)
-order state advanced by a late packet, merger            bound passes its packet                            order (DR1)
+head advanced a cycle after it is chosen, slice            packet released twice                              order (DR1)
+head advanced a cycle after it is chosen, merger           bound passes its packet                            order (DR1)
 bypass without a credit check                            deadlock                                           backpressure
 =======================================================  =================================================  ==================
+
+The models also showed four weaknesses of the rules as written, which stay
+open until the RTL is checked against them. The late test at the format stage
+uses a horizon one cycle older than the one the order select sees, so a packet
+in the entry register must count as its cluster's bound. The straight path
+must count a refill read in flight. A refill issued only in the pop cycle can
+leave the head entries one short, after which the cluster drains at one packet
+every two cycles. The two-entry write buffer can overflow when three refill
+reads and three writes in a row meet one bank at full size; the slice holds a
+pop in that case, and that rule is not in the model. model/RESULTS.rst gives
+the traces and every decision the models had to make.
 
 The models leave out the data path (times are ages behind T, the payload is
 not modelled), the rate loop, errors and resets, and they have one slice in

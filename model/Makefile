@@ -9,6 +9,7 @@ CFLAGS  := -O2 -mcx16
 THREADS := 2
 TIMEOUT := 900
 BUILD   := ../build/model
+EXTRA   :=
 
 ordering_messages.deadlock := stuck
 ordering_pipeline.deadlock := stuttering
@@ -24,7 +25,9 @@ model: tools
 #------------------------------------------------------------------------------
 
 # One thread keeps the search order, so the traces are the same every run.
+# The traces count T, which costs states but not the error.
 model-counterexamples: THREADS := 1
+model-counterexamples: EXTRA := TRACE_TIME=1
 model-counterexamples: tools
 	$(call check,m_horizon_window,ordering_messages,HORIZON_IN_MERGER=1 PACKET_LIMIT=3 ORDER_CHECK=0,on-time packet flagged late)
 	$(call check,m_horizon_order,ordering_messages,HORIZON_IN_MERGER=1 PACKET_LIMIT=3 WINDOW_CHECK=0,out of (time$(comma) cluster) order)
@@ -48,13 +51,14 @@ model-counterexamples: tools
 	$(call check,p_bypass_credit,ordering_pipeline,BYPASS_NO_CREDIT=1,deadlock)
 
 #------------------------------------------------------------------------------
-# Larger sizes, about 15 and 10 minutes
+# Larger sizes, about 30 minutes in all
 #------------------------------------------------------------------------------
 
 model-full: TIMEOUT := 3600
 model-full: tools
 	$(call check,messages_three,ordering_messages,PACKET_LIMIT=3,)
 	$(call check,pipeline_age3,ordering_pipeline,AGE_LIMIT=3 AGE_FLOOR=4,)
+	$(call check,p_late_last,ordering_pipeline,LATE_LAST=1 AGE_LIMIT=3 AGE_FLOOR=4,out of (time$(comma) cluster) order)
 
 tools:
 	@command -v $(RUMUR) > /dev/null || { echo "rumur not found (apt-get install -y rumur)"; exit 1; }
@@ -69,8 +73,8 @@ comma := ,
 # The constants are set in a copy of the model. A setting that matches no
 # constant stops the run, so that a misspelt name cannot pass unnoticed.
 define check
-	@sed -e '' $(foreach s,$(3),-e 's/^\(  $(word 1,$(subst =, ,$(s))) *: *\)[0-9]*;/\1$(word 2,$(subst =, ,$(s)));/') $(2).m > $(BUILD)/$(1).m
-	@for s in $(3); do \
+	@sed -e '' $(foreach s,$(3) $(EXTRA),-e 's/^\(  $(word 1,$(subst =, ,$(s))) *: *\)[0-9]*;/\1$(word 2,$(subst =, ,$(s)));/') $(2).m > $(BUILD)/$(1).m
+	@for s in $(3) $(EXTRA); do \
 	  grep -q "^  $${s%%=*} *: *$${s#*=};" $(BUILD)/$(1).m || { echo "$(1): no constant for $$s"; exit 1; }; \
 	done
 	@$(RUMUR) --quiet --threads $(THREADS) --pack-state off \

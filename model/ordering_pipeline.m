@@ -17,6 +17,7 @@ const
   SLICE_LATE_ADVANCE  : 0;
   MERGER_LATE_ADVANCE : 0;
   BYPASS_NO_CREDIT    : 0;
+  LATE_LAST           : 0;
 
   -- checks, 0 to let a later one report
   MESSAGE_CHECK       : 1;
@@ -148,7 +149,7 @@ var
   now          : 0..TIME_LIMIT;
 
 -------------------------------------------------------------------------------
--- Time helpers
+-- Time functions
 -------------------------------------------------------------------------------
 
 function horizon_valid(): boolean;
@@ -369,7 +370,11 @@ end;
 -- stream released in this cycle, 2 for none: late heads first
 function merger_choice(): 0..2;
 begin
-  if merger_sees_head() & merger_late(fifo_head.packet) then
+  -- LATE_LAST lets an unflagged head of the other stream go first
+  if LATE_LAST = 1 & other_head.valid & !merger_late(other_head.packet)
+     & merger_may_release(1) then
+    return 1;
+  elsif merger_sees_head() & merger_late(fifo_head.packet) then
     return 0;
   elsif other_head.valid & merger_late(other_head.packet) then
     return 1;
@@ -652,7 +657,7 @@ begin
 end;
 
 -------------------------------------------------------------------------------
--- Cycle helpers
+-- Cycle procedures
 -------------------------------------------------------------------------------
 
 procedure drop_buffer_entry(index: 0..BUFFER_DEPTH-1);
@@ -964,8 +969,8 @@ ruleset flit: flit_t; c_in: local_t; age_in: 0..AGE_LIMIT;
     -- Merger FIFO of the slice stream
     ---------------------------------------------------------------------------
 
-    -- The winner's head register loads the next entry at the same edge. In
-    -- the late variant the loaded head stays hidden for one cycle.
+    -- The winner's head register loads the next entry at the same edge. With
+    -- MERGER_LATE_ADVANCE the loaded head stays hidden for one cycle.
     freed := false;
     head_hidden := false;
     if released = 0 then
@@ -1025,7 +1030,7 @@ ruleset flit: flit_t; c_in: local_t; age_in: 0..AGE_LIMIT;
     readback := read;
 
     -- last_sent is read only while a refill is under way, and a pop sets it
-    -- again before the next one, so it is dropped in between
+    -- again before the next one, so it is dropped in between.
     for j: local_t do
       if stored[j] = 0 & !reading(j) then
         undefine last_sent[j];
