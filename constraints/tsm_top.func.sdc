@@ -134,3 +134,12 @@ set_input_delay {*}$apb   -max 0 [get_ports presetn]
 set_max_delay $trace_period -ignore_clock_latency -from [get_ports {trace_rst_n presetn}]
 # Asynchronous inputs: no hold relation to either clock
 set_false_path -hold -from [get_ports {trace_rst_n presetn}]
+# With the test inputs free in the flow (FLOW_SCAN_FREE), the synchronizers'
+# test bypass joins each reset port to the outputs that the resets gate
+# through logic alone, and the one-cycle bound above then asks for 4 ns less
+# than nothing on irq and apb_ready. Neither sign-off mode has such a path
+# (test_mode low in mission mode, both resets held high while shifting), so
+# the flow leaves them untimed.
+if {[info exists ::env(FLOW_SCAN_FREE)]} {
+  set_false_path -from [get_ports {trace_rst_n presetn}] -to [all_outputs]
+}

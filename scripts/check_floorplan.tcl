@@ -147,6 +147,64 @@ set supply_pins [lsort -unique $supply_pins]
 verdict "supply pin layer" [expr {$supply_pins eq [dict get $supply_pin_layer $level]}] \
   "$supply_pins, target [dict get $supply_pin_layer $level]"
 
+# Every stretch of a cell row's supply rail lies within a short distance of a
+# via up from M2 into the straps. A rail that ends at a macro's halo edge
+# can miss the straps, which stop short of the halo, and is then fed only
+# along its own length (the top's VSS rail under the south slices dropped
+# 7.4% of the supply so, run r3).
+set rail_feed_limit 25.0
+set rail_worst 0.0
+set rail_worst_at ""
+set rail_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  set vias [dict create]
+  set rails {}
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getBlockVia] }
+        if {[[$via getBottomLayer] getName] ne "M2"} continue
+        set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        dict lappend vias $y [expr {([$shape xMin] + [$shape xMax]) / 2}]
+      } elseif {[$shape getWireShapeType] eq "FOLLOWPIN" && [[$shape getTechLayer] getName] eq "M2"} {
+        lappend rails [list [$shape xMin] [$shape xMax] [expr {([$shape yMin] + [$shape yMax]) / 2}]]
+      }
+    }
+  }
+  foreach rail $rails {
+    lassign $rail x1 x2 y
+    incr rail_count
+    set points {}
+    if {[dict exists $vias $y]} {
+      foreach x [dict get $vias $y] {
+        if {$x >= $x1 && $x <= $x2} { lappend points $x }
+      }
+    }
+    set feeds [llength $points]
+    if {!$feeds} {
+      set gap [um [expr {$x2 - $x1}]]
+    } else {
+      # Farthest point of the rail from its nearest feed: half the largest
+      # gap between feeds, or the stretch beyond the outer feeds
+      set points [lsort -real $points]
+      set gap [um [expr {max([lindex $points 0] - $x1, $x2 - [lindex $points end])}]]
+      for {set i 1} {$i < [llength $points]} {incr i} {
+        set gap [expr {max($gap, [um [expr {([lindex $points $i] - [lindex $points [expr {$i - 1}]]) / 2.0}]])}]
+      }
+    }
+    if {$gap > $rail_worst} {
+      set rail_worst $gap
+      set rail_worst_at [format "%s rail at y %.3f from x %.3f to %.3f, %d feeds" [$net getName] \
+        [um $y] [um $x1] [um $x2] $feeds]
+    }
+  }
+}
+verdict "rail feeds" [expr {$rail_count > 0 && $rail_worst <= $rail_feed_limit}] \
+  [format "%d rails, farthest point %.1f um from a feed (at most %.0f): %s" $rail_count \
+  $rail_worst $rail_feed_limit $rail_worst_at]
+
 # ----------------------------------------------------------------------------
 # Utilization
 # ----------------------------------------------------------------------------

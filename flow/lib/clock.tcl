@@ -21,3 +21,4 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+clock_net_spans 40

@@ -49,6 +49,15 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
+# The level's own global-route settings hold for the incremental route too:
+# its layer derating and, at the top, the wrapper that lets the incremental
+# route keep the channel overflow
+if {[info exists ::env(FASTROUTE_TCL)] && [file exists $::env(FASTROUTE_TCL)]} {
+  source $::env(FASTROUTE_TCL)
+}
+if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && [file exists $::env(PRE_GLOBAL_ROUTE_TCL)]} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
 remove_fillers
 global_route -start_incremental
 set before [dict create]
@@ -90,10 +99,18 @@ foreach bterm [$block getBTerms] {
 utl::info FLW 931 "eco: $port_buffers output ports given a buffer"
 global_connect
 
-repair_design -slew_margin 0 -cap_margin 0
+# The flow's slew margin (25%) brings the slew target under the 90 ps of the
+# B0 revision's net count (design review DR10); with no margin, the top's
+# routed nets kept 913 over 90 ps (run r3)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 # The margin covers the change from the estimated wires of new nets and the
 # new routes of moved ones: with none, the slice kept -10 ps after routing
 repair_timing -setup -setup_margin 20 -sequence sizeup,swap
+# Hold repair where a level asks for it (FLOW_ECO_HOLD): the top, whose
+# routed hold moved most from the tree's estimate (run r3)
+if {[info exists ::env(FLOW_ECO_HOLD)] && $::env(FLOW_ECO_HOLD)} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+}
 detailed_placement
 
 # Nets whose pins changed, or whose cells moved, were resized or had their

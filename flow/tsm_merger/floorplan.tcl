@@ -9,12 +9,19 @@ set middle [expr {$die_height / 2}]
 
 # Streams from the slices
 # West: slice 0 (south-west) and slice 1 (north-west). East: slice 3
-# (south-east) and slice 2 (north-east).
+# (south-east) and slice 2 (north-east). Each span faces its slice's stream
+# pins in the top's floorplan at freeze: the merger stands from 37.3 um to
+# 197.1 um above the top's core edge, the south slices' stream pins from
+# 13.9 to 58.6 um and the north slices' from 125.1 to 169.8 um. The north
+# spans match (0.55 to 0.83); the south spans start at the merger's foot and
+# are packed, which leaves them about 20 um above their slices' pins. Spread
+# over half of the edge each, the south spans were 41 um off, and the west
+# channel overflowed in global routing (run r3).
 foreach {stream side from to} [list \
-    0 west 0.02 0.48 \
-    1 west 0.52 0.98 \
-    3 east 0.02 0.48 \
-    2 east 0.52 0.98] {
+    0 west 0.01 0.25 \
+    1 west 0.55 0.83 \
+    3 east 0.01 0.25 \
+    2 east 0.55 0.83] {
   set pins [floorplan::ports [list cand${stream}_credit cand${stream}_valid cand${stream}_bound_valid \
     cand${stream}_bound* cand${stream}_pkt*] 0]
   floorplan::pin_row $side M4 $pins [expr {$from * $die_height}] [expr {$to * $die_height}]

@@ -67,6 +67,25 @@ export SKIP_ANTENNA_REPAIR     = 1
 export PLACE_DENSITY           = 0.60
 
 # ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# The ECO round routes every signal net again, as in the slice (stale wires
+# stopped its detailed routing there), and repairs hold too
+export FLOW_ECO_REROUTE_ALL    = 1
+export FLOW_ECO_HOLD           = 1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Leaf clusters no wider than a channel: with the tree builder's own choice
+# (10 sinks, 50 um), a leaf reached across the merger from the east channel
+# to a register in the west channel, 62 um away, with 459 ps of slew (run r3)
+export CTS_CLUSTER_SIZE        = 10
+export CTS_CLUSTER_DIAMETER    = 20
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

@@ -30,17 +30,21 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Partitions
-# Their supply pins are M6 straps, which the M7 mesh crosses
+# Their supply pins are M6 straps, which the M7 mesh crosses. The core
+# grid's straps stop short of a macro grid's halo, so the halo is half the
+# rows' halo: with both at 1.08 um, the rail along each row edge at a
+# partition had no via to the M5 straps (run r3: 7.4% VSS drop under the
+# south slices).
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {tsm_slice tsm_merger} \
-  -halo {1.08 1.08 1.08 1.08}
+  -halo {0.54 0.54 0.54 0.54}
 add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.16
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch {0.078 0.078}
 
 # Register files
-# M4 supply bars across each macro, picked up by M5 straps
+# M4 supply bars across each macro, picked up by M5 straps; halo as above
 define_pdn_grid -name register_files -voltage_domains CORE -macro -cells fakeregfile_128x64 \
-  -halo {1.08 1.08 1.08 1.08}
+  -halo {0.54 0.54 0.54 0.54}
 add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid register_files -layers {M4 M5}
 add_pdn_connect -grid register_files -layers {M5 M6}
