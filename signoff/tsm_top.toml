@@ -49,8 +49,7 @@ reason = "word addresses, no protection levels, phases tracked by the slave"
 # ----------------------------------------------------------------------------
 
 # Each reset asserts asynchronously and releases through two flip-flops of
-# its own clock (the trace reset also through one copy for each handshake
-# output)
+# its own clock
 [[crossing]]
 scheme = "reset"
 from   = ["trace_rst_n"]

@@ -133,9 +133,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A level can ask for every signal wire to go, keeping the global routes,
-# where stale wires broke detailed routing (FLOW_ECO_REROUTE_ALL)
-if {[info exists ::env(FLOW_ECO_REROUTE_ALL)] && $::env(FLOW_ECO_REROUTE_ALL)} {
+# Every signal wire goes, keeping the global routes, unless a level sets
+# FLOW_ECO_REROUTE_ALL to 0: with only the changed nets cleared, detailed
+# routing stopped on stale wires (connectivity breaks, then a crash) in two
+# of the slice's rounds in run r3 and in the merger's round in run r4
+if {![info exists ::env(FLOW_ECO_REROUTE_ALL)] || $::env(FLOW_ECO_REROUTE_ALL)} {
   foreach net [$block getNets] { dict set changed [$net getName] $net }
 }
 set rerouted 0
