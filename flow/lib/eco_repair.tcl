@@ -49,17 +49,24 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# The level's own global-route settings hold for the incremental route too:
-# its layer derating and, at the top, the wrapper that lets the incremental
-# route keep the channel overflow
-if {[info exists ::env(FASTROUTE_TCL)] && [file exists $::env(FASTROUTE_TCL)]} {
-  source $::env(FASTROUTE_TCL)
-}
+# The level's wrapper for the incremental routes holds here too (at the top,
+# it lets them keep any channel overflow). The layer derating comes with the
+# database: sourcing FASTROUTE_TCL again here made the slice's incremental
+# route stop with GRT-0232 (run r4), where run r3 had routed without it.
 if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && [file exists $::env(PRE_GLOBAL_ROUTE_TCL)]} {
   source $::env(PRE_GLOBAL_ROUTE_TCL)
 }
+# Every signal wire goes unless a level sets FLOW_ECO_REROUTE_ALL to 0: with
+# only the changed nets cleared, detailed routing stopped on stale wires
+# (connectivity breaks, then a crash) in two of the slice's rounds in run r3
+# and in the merger's round in run r4. All nets are then routed globally
+# afresh: the incremental route of every net stopped with GRT-0232 in the
+# slice in run r4, where the stage's own global route had no overflow.
+set reroute_all [expr {![info exists ::env(FLOW_ECO_REROUTE_ALL)] || $::env(FLOW_ECO_REROUTE_ALL)}]
 remove_fillers
-global_route -start_incremental
+if {!$reroute_all} {
+  global_route -start_incremental
+}
 set before [dict create]
 foreach net [$block getNets] { dict set before [$net getName] [llength [$net getITerms]] }
 # A switching output port must meet a buffer, not the logic that also reads
@@ -133,11 +140,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Every signal wire goes, keeping the global routes, unless a level sets
-# FLOW_ECO_REROUTE_ALL to 0: with only the changed nets cleared, detailed
-# routing stopped on stale wires (connectivity breaks, then a crash) in two
-# of the slice's rounds in run r3 and in the merger's round in run r4
-if {![info exists ::env(FLOW_ECO_REROUTE_ALL)] || $::env(FLOW_ECO_REROUTE_ALL)} {
+if {$reroute_all} {
   foreach net [$block getNets] { dict set changed [$net getName] $net }
 }
 set rerouted 0
@@ -148,7 +151,15 @@ foreach net [dict values $changed] {
   incr rerouted
 }
 utl::info FLW 930 "eco: $moved cells new, moved, resized or rewired, $rerouted nets to route again"
-global_route -end_incremental
+if {$reroute_all} {
+  set route_args {-congestion_iterations 30 -verbose}
+  if {[info exists ::env(GLOBAL_ROUTE_ARGS)] && $::env(GLOBAL_ROUTE_ARGS) ne ""} {
+    set route_args $::env(GLOBAL_ROUTE_ARGS)
+  }
+  global_route {*}$route_args
+} else {
+  global_route -end_incremental
+}
 
 # Detailed route, filler cells and supplies
 detailed_route -droute_end_iter 64 -verbose 1 \
