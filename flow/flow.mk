@@ -155,7 +155,7 @@ build/$(1)/route.odb: build/$(1)/hash/route
 eco-$(1): build/$(1)/eco.odb
 
 build/$(1)/hash/eco: flow-force | build/$(1)/route.odb
-	$$(call flow_stamp,build/$(1)/route.odb flow/lib/eco_repair.tcl constraints/$(1).func.sdc \
+	$$(call flow_stamp,build/$(1)/route.odb flow/lib/eco_repair.tcl flow/lib/drc_cleanup.tcl constraints/$(1).func.sdc \
 	  $$(call flow_route_inputs,$(1)))
 
 build/$(1)/eco.odb: build/$(1)/hash/eco

@@ -24,6 +24,8 @@ r3   60633da  tsm_merger  routed  +219.1    0         +5.9    0         0    4,5
 r3   60633da  tsm_merger  ECO     +219.7    0         +6.1    0         0    4,536       32,319
 r3   60633da  tsm_top     global  -         -         -       58        -    -           -
 r3   60633da  tsm_top     routed  -205.8    -5,209    -165.9  0         -    1,636       13,565
+r4   f0f483e  tsm_slice   ECO     -22.1     -178.0    +4.9    0         0    7,440       59,324
+r4   f0f483e  tsm_merger  ECO     +203.5    0         +7.3    0         0    4,503       31,937
 ===  =======  ==========  ======  ========  ========  ======  ========  ===  ==========  ======
 
 The RTL column gives the commit whose RTL the run used. From r3 on, timing
@@ -43,6 +45,9 @@ not committed.
 * r2_placement.rst: every level placed within the period at SS.
 * r3_first_full_pass.rst: every level to GDS and sign-off on the frozen RTL;
   the merger signed off after one ECO round.
+* r4_outline_at_freeze.rst: every level on the outline at freeze; the merger
+  signed off, the slice 22 ps short on its SRAM write paths, the top's ECO
+  round and full run.
 
 The pictures of the placed levels are in pictures/ and short report excerpts
 in excerpts/. The pictures of the routed partitions are written by

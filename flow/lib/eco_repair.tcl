@@ -16,6 +16,11 @@ set ::env(FLOW_SCAN_FREE) 1
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+# Setup from the free test inputs is false at the functional period, as after
+# the tree (clock.tcl); their hold paths stay in, for the shift mode. With
+# both timed, the top's ECO in run r4 spent its setup repair on -415 ps
+# into the slices' scan enable pins.
+set_false_path -setup -from [get_ports {scan_en test_mode}]
 source $::env(FLOW_LIB_DIR)/layer_rc.tcl
 
 # Parasitics of the routed wires: a given SPEF, or extracted here
@@ -116,7 +121,11 @@ repair_timing -setup -setup_margin 20 -sequence sizeup,swap
 # Hold repair where a level asks for it (FLOW_ECO_HOLD): the top, whose
 # routed hold moved most from the tree's estimate (run r3)
 if {[info exists ::env(FLOW_ECO_HOLD)] && $::env(FLOW_ECO_HOLD)} {
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  # Hold repair that runs out of buffers (RSZ-0060) leaves the rest to
+  # sign-off rather than stopping the round
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)} message]} {
+    utl::warn FLW 932 "eco: hold repair stopped: $message"
+  }
 }
 detailed_placement
 
@@ -157,6 +166,24 @@ if {$reroute_all} {
     set route_args $::env(GLOBAL_ROUTE_ARGS)
   }
   global_route {*}$route_args
+
+  # Repair again on the new global routes, as the flow's global-route stage
+  # does: the repair above saw the new cells' nets without wires, and on the
+  # top the routed nets then kept 1,187 slew misses up to 924 ps and -430 ps
+  # of setup (run r4)
+  estimate_parasitics -global_routing
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  repair_timing -setup -setup_margin 20
+  if {[info exists ::env(FLOW_ECO_HOLD)] && $::env(FLOW_ECO_HOLD)} {
+    # Hold repair that runs out of buffers (RSZ-0060) leaves the rest to
+  # sign-off rather than stopping the round
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)} message]} {
+    utl::warn FLW 932 "eco: hold repair stopped: $message"
+  }
+  }
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
 } else {
   global_route -end_incremental
 }
@@ -164,6 +191,9 @@ if {$reroute_all} {
 # Detailed route, filler cells and supplies
 detailed_route -droute_end_iter 64 -verbose 1 \
   -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt
+# Nets that detailed routing left with violations are routed again
+source [file join $::env(FLOW_LIB_DIR) drc_cleanup.tcl]
+drc_cleanup $::env(REPORTS_DIR)/eco_route_drc.rpt 3
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -17,11 +17,12 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit `60633da`; a
-later RTL change needs a reason from a report, a review or a failing test.
-The figures below come from run r3 ([runs/](runs/README.rst)), the first full
-pass, built from the flow of commits `60633da` to `84bbe01` on the frozen RTL
-and the trial outline.
+The design is **not signed off**. The RTL is frozen at commit `60633da` with
+one change after freeze (`f0f483e`, with its reason); a later RTL change needs
+a reason from a report, a review or a failing test. The figures below come
+from run r4 ([runs/](runs/README.rst)), every level built on the outline at
+freeze with the flow of commits `ed71c2a` to `d6263cd` (the top's ECO round
+and the slice's second round with that of the commit after `d6263cd`).
 
 Closed:
 
@@ -29,58 +30,35 @@ Closed:
   models of the release order (`make model`), with the RTL read against the
   four rule weaknesses that the models found;
 - full RTL of all three levels, frozen, with the outline at freeze derived in
-  the specification (section 12.1): slice 181.872 x 99.36 um, merger
-  60.048 x 159.84 um, top 449.712 x 226.80 um;
+  the specification (section 12.1) and now built: slice 181.872 x 99.36 um,
+  merger 60.048 x 159.84 um, top 449.712 x 226.80 um;
 - scan chains stitched by location (four in each partition, eight at the top),
-  clock trees, routing, ECO round and GDS for both partitions;
-- `tsm_merger`: **SIGNOFF PASS** in the full `signoff run` (26 checks passed),
-  again after the RTL change after freeze;
+  clock trees (each memory clock pin on a leaf of its own beside it), routing,
+  ECO round and GDS at every level;
+- `tsm_merger`: **SIGNOFF PASS** in the full `signoff run` on the outline at
+  freeze (26 checks passed; setup +203.5 ps at SS, hold +7.3 ps at FF, 49.9%
+  of its rows);
 - the project's own checks: scan flush (`make scan-flush-LEVEL`), four-state
   simulation (`make xcheck`), flat timing (`make flat-timing`), the target
-  checks (`make check-targets-LEVEL`) and the B0 measurement
-  (`make measure-b0-LEVEL`), each seen to fail on a bad input;
+  checks (`make check-targets-LEVEL`), the B0 measurement
+  (`make measure-b0-LEVEL`) and the floorplan check with its rail feed
+  measure (`make check-floorplan-LEVEL`), each seen to fail on a bad input;
 - `make signoff`, which builds every level and runs the command and those
-  checks.
+  checks (not yet run end to end).
 
 Open:
 
-- `tsm_slice`: its full run before the ECO round failed slack (-22.2 ps at
-  SS), electrical (test_mode slew, three scan outputs without a buffer) and
-  two unread inputs. Its first ECO round fixed those but broke a scan output
-  and left -10.3 ps; the next two stopped in detailed routing on stale wires
-  (connectivity breaks). A round that routes every signal net again routed
-  clean, and a partial run on it passes setup (+1.3 ps), hold (+4.1 ps),
-  structure, equivalence, routing and clocks, with one SRAM clock pin at
-  123.8 ps of slew against 120 ps; the slice's full run is still to do;
-- `tsm_top`: routed without overflow or routing violations and streamed to
-  GDS; its full run fails electrical (test_mode unbuffered, 5.9 ns slew),
-  slack (setup -205.8 ps at SS, hold -165.9 ps at FF, from a clock tree whose
-  leaf clusters span the channels), clock slew and port skew, the VSS drop
-  (7.4% against 2.0%), one crossing and two configuration items. The SDC and
-  configuration causes are fixed; the top's clock tree and an ECO round are
-  the next work. Flat timing across the hierarchy was not run on this pass;
-- utilization over target in both partitions (62.2% and 61.5%), which the
-  outline at freeze allows for, and the next pass on that outline;
+- `tsm_slice`: its full run fails only setup, -22.1 ps at SS on 23 write
+  paths into the SRAMs (26 checks passed, hold +4.9 ps, electrical passed
+  with the SRAM clock leaves). The ECO round sized on the old routes, and
+  routing every net again took about 40 ps back; the round now repairs again
+  on the new global routes;
+- `tsm_top`: see run r4 in [runs/](runs/README.rst) for its ECO round and
+  full run;
+- flat timing across the hierarchy on the final netlists, and the top's scan
+  flush;
+- `make signoff` run end to end;
 - revision B0.
-
-## Targets and results
-
-The targets are the specification's. Figures are from the sign-off runs and
-the project's checks of run r3; the slice's are before its ECO round.
-
-| target | specification | slice | merger | top |
-|---|---|---|---|---|
-| trace clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns | WNS -22.2 ps | WNS +219.7 ps | WNS -205.8 ps |
-| hold at FF | 5 ps uncertainty | +3.7 ps | +6.1 ps | -165.9 ps |
-| data-net transition | 120 ps | 98 pins over (test_mode) | met | 1,368 pins over |
-| utilization | 53% slices, 50% merger | 62.2% | 61.5% | |
-| top channels | at most 12 um | | | 11.90 um |
-| SLVT share of cells | at most 35% | 13.0% | 7.9% | 9.7% |
-| hold buffers | under 10% of cell area | 6.54% | 8.12% | 6.19% |
-| static IR drop | 1.0% partitions, 2.0% top | 0.23% | 0.22% | VSS 7.4%, VDD within |
-| DRC and LVS | no error beyond a stock block's | pass | pass | LVS pass |
-| egress throughput | 1 packet a cycle | | | 1.000 (workload run) |
-| cells | ceiling 48,000 / 36,000 / 20,000 | 49,096 synthesized, 60,042 routed | 23,715 synthesized, 32,319 routed | 7,998 synthesized, 13,565 routed own |
 
 ## Building
 
