@@ -8,8 +8,11 @@ Run r4: every level on the outline at freeze
 Every level was built again from its RTL on the outline at freeze (slice
 181.872 x 99.36 um, merger 60.048 x 159.84 um, top from the partitions'
 views), with the RTL of commit f0f483e, which is the frozen RTL with its one
-change after freeze. The flow is that of commits ed71c2a to the commit that
-adds this record; each stage ran on 4 to 8 threads. The changes against run
+change after freeze. The flow is that of commits ed71c2a to d6263cd (the
+merger's ECO round with the script of 0633e75, the slice's and the top's
+with that of d6263cd); each stage ran
+on 4 to 8 threads. The repair on new global routes and drc_cleanup.tcl
+(commit a2f07c9) came after these results and were tried on the top only. The changes against run
 r3 are these.
 
 * A memory's clock pin hangs on a leaf of its own: a twin of the nearest
@@ -118,30 +121,68 @@ slices' outputs are up to 35 ps faster at FF in the views of the final
 database than in those of the global-route database on which the top's tree
 was built.
 
-The round with those changes was still running when this record was
-written; its figures and the top's full run follow in section 6.
+The round with those changes repaired slew on the new global routes (697
+nets, 1,734 buffers) but its setup repair on global-route parasitics, from
+-368.5 ps on ``u_time_base.time_now[46]`` over 549 endpoints, had printed no
+second iteration after 25 minutes and was stopped. The top's final stage
+was then run on the database of the first round, and a partial sign-off run
+on it (``--only`` structure, crossings, placement, macros, grid, routing,
+ir, parasitics, slack, clocks, electrical, sdc, exceptions, levels;
+excerpts/r4_tsm_top_partial_signoff.txt) gave:
+
+::
+
+   PASS  grid, structure, crossings, placement, parasitics, exceptions, sdc
+   PASS  ir           VDD 1.6433 %, VSS 1.8679 % (at most 2)
+   FAIL  electrical   slew/func/SS: 1187 pins over; worst wire9848/A 0.9244 ns (at most 0.12)
+   FAIL  slack        setup/func/SS: -0.32146 ns, u_registers.reg_addr[0] to u_registers.ack_rdata[16];
+                      237 of 4879 endpoints miss
+                      hold/func/FF: -0.033908 ns, u_egress.in_pkt_q[30] to u_egress.in_pkt_q[91]/SI;
+                      24 of 4873 endpoints miss
+   FAIL  clocks       port_skew/func/SS/trace_clk: 0.05589 ns (at most 0.05555); 8 of 532 port registers over
+   FAIL  routing      rules/Short/M6: inst:u_merger and net12179 at 254.858 64.464 um
+   FAIL  macros       lef/tsm_slice: 12 differences from the LEF that the layout was made with
+                      (obstructions on the threshold-voltage layers and 7 more)
+   FAIL  levels       tsm_slice: build/signoff/tsm_slice/report.json says FAIL
+
+The grid and tree changes did what they were made for: the VSS drop fell
+from 7.4% to 1.87%, the worst clock pin slew from 459 ps to 25 ps, and the
+port skew from 70.8 ps (81 registers over) to 55.9 ps (8 over, 0.3 ps above
+the limit). The slew and setup misses are the routed nets that no repair saw
+with their wires (above). The macros item shows that the top was placed on
+the slice's LEF from its global-route database, whose obstructions on the
+threshold-voltage and other layers differ from the final one: the top is to
+be built on the partitions' final views. The top's own checks on this
+database: SLVT 10.3% of cells, hold buffers 16.68% of cell area (FAIL, limit
+under 10%; the channel hold fixes between partitions), channels 11.90 um,
+B0 794 nets over 90 ps and 187 hold endpoints (allowance 903), scan flush of
+all 8 chains through the partitions' chains passes (34,140 shift cycles).
 
 5 Own checks
 ============
 
 ==========================  ==================================================  ========
 Check                       Result                                              Input
-==========================  ==================================================  ========
-floorplan (rail feeds)      slice 19.4 um, merger 2.2 um, top 4.1 um (25)       placed
-scan flush                  slice 4 x 1,672 flops, merger 4 chains, pass        final.v
-SLVT share                  slice 13.4%, merger 8.1% (limit 35%)                final
-hold buffer area            slice 6.31%, merger 7.47% (limit 10%)               final
-utilization                 slice 52.4% (target 53%), merger 49.9% (50%)        final
-B0 nets over 90 ps at SS    slice 32, merger 3 (allowance 2,966 and 1,596)      final
-B0 hold under 10 ps at FF   slice 382, merger 119 (allowance 2,966 and 1,596)   final
-==========================  ==================================================  ========
+==========================  ===============================================================  ========
+floorplan (rail feeds)      slice 19.4 um, merger 2.2 um, top 4.1 um (limit 25)              placed
+scan flush                  slice 4 chains, merger 4 chains, top 8 chains: pass              final.v
+SLVT share                  slice 13.4%, merger 8.1%, top 10.3% (limit 35%)                  final
+hold buffer area            slice 6.31%, merger 7.47%, top 16.68% FAIL (limit 10%)           final
+utilization                 slice 52.4% (target 53%), merger 49.9% (50%)                     final
+top channels                11.90 um (limit 12)                                              final
+B0 nets over 90 ps at SS    slice 32, merger 3, top 794 (allowance 2,966, 1,596 and 903)     final
+B0 hold under 10 ps at FF   slice 382, merger 119, top 187                                   final
+==========================  ===============================================================  ========
 
 6 Not run or not passed
 =======================
 
 * The slice's setup (-22.1 ps); its second ECO round, with repair on the new
   global routes, was running when this record was written.
-* The top's ECO round and full run (section 4).
-* Flat timing across the hierarchy and the top's scan flush on the final
-  netlists.
+* The top: no full run in r4, only the partial run of section 4. Next: the
+  top built on the partitions' final views, its repair on global routes
+  (the ECO round's setup repair there is too slow at the top, so the top's
+  global-route stage needs its own repair back), the channel hold fixes
+  (16.68% of the cell area) and the short at the merger's edge
+  (drc_cleanup.tcl, not yet run on the top).
 * ``make signoff`` end to end.

@@ -21,8 +21,7 @@ The design is **not signed off**. The RTL is frozen at commit `60633da` with
 one change after freeze (`f0f483e`, with its reason); a later RTL change needs
 a reason from a report, a review or a failing test. The figures below come
 from run r4 ([runs/](runs/README.rst)), every level built on the outline at
-freeze with the flow of commits `ed71c2a` to `d6263cd` (the top's ECO round
-and the slice's second round with that of the commit after `d6263cd`).
+freeze with the flow of commits `ed71c2a` to `d6263cd`.
 
 Closed:
 
@@ -53,12 +52,35 @@ Open:
   with the SRAM clock leaves). The ECO round sized on the old routes, and
   routing every net again took about 40 ps back; the round now repairs again
   on the new global routes;
-- `tsm_top`: see run r4 in [runs/](runs/README.rst) for its ECO round and
-  full run;
-- flat timing across the hierarchy on the final netlists, and the top's scan
-  flush;
+- `tsm_top`: on the outline at freeze the VSS drop (1.87%), the clock slew
+  (25 ps) and global routing (no overflow) are mended, but its routed nets
+  miss setup (-321.5 ps), hold (-33.9 ps), slew (1,187 pins) and port skew
+  (0.3 ps over), with one router short and hold buffers at 16.68% of its
+  cell area; no full run was made on r4. The next pass builds it on the
+  partitions' final views with repair on its global routes;
+- flat timing across the hierarchy on the final netlists (see run r4);
 - `make signoff` run end to end;
 - revision B0.
+
+## Targets and results
+
+The targets are the specification's. Figures are from the sign-off runs and
+the project's checks of run r4; the top's come from a partial sign-off run
+on the database of its first ECO round.
+
+| target | specification | slice | merger | top |
+|---|---|---|---|---|
+| trace clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns | WNS -22.1 ps | WNS +203.5 ps | WNS -321.5 ps |
+| hold at FF | 5 ps uncertainty | +4.9 ps | +7.3 ps | -33.9 ps |
+| data-net transition | 120 ps | met | met | 1,187 pins over |
+| utilization | 53% slices, 50% merger | 52.4% | 49.9% | |
+| top channels | at most 12 um | | | 11.90 um |
+| SLVT share of cells | at most 35% | 13.4% | 8.1% | 10.3% |
+| hold buffers | under 10% of cell area | 6.31% | 7.47% | 16.68% |
+| static IR drop | 1.0% partitions, 2.0% top | 0.33% | 0.15% | 1.87% |
+| DRC and LVS | no error beyond a stock block's | pass | pass | not run; 1 router short |
+| egress throughput | 1 packet a cycle | | | 1.000 (workload run, r3) |
+| cells | ceiling 48,000 / 36,000 / 20,000 | 49,096 synthesized, 59,324 routed | 23,715 synthesized, 31,937 routed | 18,073 routed own |
 
 ## Building
 
