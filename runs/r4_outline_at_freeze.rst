@@ -174,6 +174,29 @@ B0 nets over 90 ps at SS    slice 32, merger 3, top 794 (allowance 2,966, 1,596 
 B0 hold under 10 ps at FF   slice 382, merger 119, top 187                                   final
 ==========================  ===============================================================  ========
 
+Flat timing across the hierarchy (``make flat-timing``: sta with the three
+final netlists and their parasitics, each slice copy by its path, one corner
+a session) ran on the finals of this run for the first time:
+
+==========  ======  =========  ============  =======
+Mode        Corner  WNS (ps)   TNS (ps)      Verdict
+==========  ======  =========  ============  =======
+func        slow    -405.4     -11,622.4     FAIL
+func        fast    -83.6      -20,901.7     FAIL
+shift       slow    +732.4     0             PASS
+shift       fast    -68.8      -10,819.6     FAIL
+==========  ======  =========  ============  =======
+
+The worst setup path is the top's (``u_ingress3.slice_flit[79]`` to
+``scan_out[1]``, -234.4 ps in sign-off's run with the partitions' views).
+The worst hold paths start at input ports (``egr_ready``, ``ing2_flit[79]``)
+whose external delay the flat run counts from 310 ps of clock network delay,
+while the capturing registers' clocks arrive at 483 to 515 ps at FF; sign-off
+with the views read -33.9 ps at the same level. Whether the flat run's port
+reference should follow the tree's arrival at each corner, as sign-off's port
+budgets do, was not settled in this run; the figures stand as the script
+gave them (excerpts/r4_flat_timing.txt).
+
 6 Not run or not passed
 =======================
 

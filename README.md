@@ -58,7 +58,11 @@ Open:
   (0.3 ps over), with one router short and hold buffers at 16.68% of its
   cell area; no full run was made on r4. The next pass builds it on the
   partitions' final views with repair on its global routes;
-- flat timing across the hierarchy on the final netlists (see run r4);
+- flat timing across the hierarchy, first run on the r4 finals: func setup
+  -405.4 ps at SS, hold -83.6 ps at FF (func) and -68.8 ps (shift), shift
+  setup met; the worst hold paths start at input ports whose reference in
+  the flat run lies below the registers' clock arrival at FF, which is still
+  to be settled;
 - `make signoff` run end to end;
 - revision B0.
 
