@@ -25,6 +25,7 @@ r3   60633da  tsm_merger  ECO     +219.7    0         +6.1    0         0    4,5
 r3   60633da  tsm_top     global  -         -         -       58        -    -           -
 r3   60633da  tsm_top     routed  -205.8    -5,209    -165.9  0         -    1,636       13,565
 r4   f0f483e  tsm_slice   ECO     -22.1     -178.0    +4.9    0         0    7,440       59,324
+r4   f0f483e  tsm_slice   ECO 2   +6.6      0         +2.9    0         0    7,441       59,334
 r4   f0f483e  tsm_merger  ECO     +203.5    0         +7.3    0         0    4,503       31,937
 ===  =======  ==========  ======  ========  ========  ======  ========  ===  ==========  ======
 
@@ -46,8 +47,8 @@ not committed.
 * r3_first_full_pass.rst: every level to GDS and sign-off on the frozen RTL;
   the merger signed off after one ECO round.
 * r4_outline_at_freeze.rst: every level on the outline at freeze; the merger
-  signed off, the slice 22 ps short on its SRAM write paths, the top's ECO
-  round and full run.
+  and the slice (after a second ECO round) signed off, the top's ECO round
+  and a partial run.
 
 The pictures of the placed levels are in pictures/ and short report excerpts
 in excerpts/. The pictures of the routed partitions are written by

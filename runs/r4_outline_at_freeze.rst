@@ -48,11 +48,14 @@ utilization check (cells against the rows left beside the macros).
 Level       Setup SS   Hold FF   Cells   Cell area   Rows   Power   IR     Verdict
 ==========  =========  ========  ======  ==========  =====  ======  =====  ==========
 tsm_slice   -22.1 ps   +4.9 ps   59,324  7,440 um2   52.4%  29.7 mW 0.33%  FAIL
+tsm_slice   +6.6 ps    +2.9 ps   59,334  7,441 um2   52.4%  29.7 mW 0.33%  PASS
 tsm_merger  +203.5 ps  +7.3 ps   31,937  4,503 um2   49.9%  4.5 mW  0.15%  PASS
 ==========  =========  ========  ======  ==========  =====  ======  =====  ==========
 
-Both routed with 0 router violations, 0 DRC errors and LVS passing
-(excerpts/r4_tsm_slice_signoff.txt, excerpts/r4_tsm_merger_signoff.txt).
+The slice's first row is after its first ECO round, the second after its
+second round (below). All routed with 0 router violations, 0 DRC errors and
+LVS passing (excerpts/r4_tsm_slice_signoff.txt,
+excerpts/r4_tsm_slice_eco2_signoff.txt, excerpts/r4_tsm_merger_signoff.txt).
 
 3 Partitions
 ============
@@ -82,7 +85,20 @@ the old routes; routing every net again moved the slack by about 40 ps. The
 electrical check, which the SRAM clock pin failed in run r3, passed: each
 SRAM's clock leaf now stands beside its pin. The next round repairs again on
 the new global routes before detailed routing (section 4 gives the same
-cause at the top), and was started on the slice at the end of this run.
+cause at the top).
+
+That second round, with the script of commit a2f07c9 on the same routed
+database, repaired 6 slew misses and 111 setup endpoints on the new global
+routes (from -10.0 ps to +20.0 ps against the 20 ps margin, 149 cells
+resized, 133 of them to a faster threshold voltage) and routed with 0
+violations. Its full run gave SIGNOFF PASS, 27 checks passed: setup +6.6 ps
+at SS, hold +2.9 ps at FF, 59,334 cells, IR 0.33%, DRC and LVS passing. The
+own checks pass on it: 52.4% of the rows, SLVT 13.6%, hold buffers 6.30%,
+B0 29 nets over 90 ps and 411 hold endpoints under 10 ps (allowance 2,966),
+scan flush of the 4 chains. The hold slack of 2.9 ps is thin: flat timing
+read hold inside a block 4 to 6 ps worse than alone on another design, so
+the slice's hold is to be read again in the flat run of the next pass (this
+run's flat timing used the slice's first-round netlist).
 
 4 Top level
 ===========
@@ -200,8 +216,6 @@ gave them (excerpts/r4_flat_timing.txt).
 6 Not run or not passed
 =======================
 
-* The slice's setup (-22.1 ps); its second ECO round, with repair on the new
-  global routes, was running when this record was written.
 * The top: no full run in r4, only the partial run of section 4. Next: the
   top built on the partitions' final views, its repair on global routes
   (the ECO round's setup repair there is too slow at the top, so the top's

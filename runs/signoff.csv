@@ -17,18 +17,18 @@ tsm_merger,wire_length_um,176026
 tsm_slice,bench_egress_packets_per_cycle,1
 tsm_slice,bench_workload_window_end_ns,4812.9
 tsm_slice,bench_workload_window_start_ns,1479.9
-tsm_slice,cell_area_um2,7440.47
+tsm_slice,cell_area_um2,7441.47
 tsm_slice,core_area_um2,17468
 tsm_slice,die_area_um2,18070.8
 tsm_slice,excepted_endpoints,0
 tsm_slice,exceptions,2
-tsm_slice,hold_slack_ns,0.0049
+tsm_slice,hold_slack_ns,0.002907
 tsm_slice,period_ns,1.111
-tsm_slice,power_mw,29.7077
-tsm_slice,setup_slack_ns,-0.022084
+tsm_slice,power_mw,29.7124
+tsm_slice,setup_slack_ns,0.006579
 tsm_slice,synth_cells,49096
 tsm_slice,timed_endpoints,27904
-tsm_slice,wire_length_um,312662
+tsm_slice,wire_length_um,312575
 tsm_top,bench_egress_packets_per_cycle,1
 tsm_top,bench_workload_window_end_ns,4812.9
 tsm_top,bench_workload_window_start_ns,1479.9

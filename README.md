@@ -21,7 +21,8 @@ The design is **not signed off**. The RTL is frozen at commit `60633da` with
 one change after freeze (`f0f483e`, with its reason); a later RTL change needs
 a reason from a report, a review or a failing test. The figures below come
 from run r4 ([runs/](runs/README.rst)), every level built on the outline at
-freeze with the flow of commits `ed71c2a` to `d6263cd`.
+freeze with the flow of commits `ed71c2a` to `d6263cd`, and the slice's
+second ECO round with that of `a2f07c9`.
 
 Closed:
 
@@ -37,6 +38,9 @@ Closed:
 - `tsm_merger`: **SIGNOFF PASS** in the full `signoff run` on the outline at
   freeze (26 checks passed; setup +203.5 ps at SS, hold +7.3 ps at FF, 49.9%
   of its rows);
+- `tsm_slice`: **SIGNOFF PASS** in the full `signoff run` on the outline at
+  freeze after its second ECO round (27 checks passed; setup +6.6 ps at SS,
+  hold +2.9 ps at FF, 52.4% of its rows), with the ECO script of `a2f07c9`;
 - the project's own checks: scan flush (`make scan-flush-LEVEL`), four-state
   simulation (`make xcheck`), flat timing (`make flat-timing`), the target
   checks (`make check-targets-LEVEL`), the B0 measurement
@@ -47,11 +51,8 @@ Closed:
 
 Open:
 
-- `tsm_slice`: its full run fails only setup, -22.1 ps at SS on 23 write
-  paths into the SRAMs (26 checks passed, hold +4.9 ps, electrical passed
-  with the SRAM clock leaves). The ECO round sized on the old routes, and
-  routing every net again took about 40 ps back; the round now repairs again
-  on the new global routes;
+- `tsm_slice`: its hold slack (+2.9 ps at FF) is thin, and flat timing has
+  not yet read the passing slice;
 - `tsm_top`: on the outline at freeze the VSS drop (1.87%), the clock slew
   (25 ps) and global routing (no overflow) are mended, but its routed nets
   miss setup (-321.5 ps), hold (-33.9 ps), slew (1,187 pins) and port skew
@@ -74,17 +75,17 @@ on the database of its first ECO round.
 
 | target | specification | slice | merger | top |
 |---|---|---|---|---|
-| trace clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns | WNS -22.1 ps | WNS +203.5 ps | WNS -321.5 ps |
-| hold at FF | 5 ps uncertainty | +4.9 ps | +7.3 ps | -33.9 ps |
+| trace clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns | WNS +6.6 ps | WNS +203.5 ps | WNS -321.5 ps |
+| hold at FF | 5 ps uncertainty | +2.9 ps | +7.3 ps | -33.9 ps |
 | data-net transition | 120 ps | met | met | 1,187 pins over |
 | utilization | 53% slices, 50% merger | 52.4% | 49.9% | |
 | top channels | at most 12 um | | | 11.90 um |
-| SLVT share of cells | at most 35% | 13.4% | 8.1% | 10.3% |
-| hold buffers | under 10% of cell area | 6.31% | 7.47% | 16.68% |
+| SLVT share of cells | at most 35% | 13.6% | 8.1% | 10.3% |
+| hold buffers | under 10% of cell area | 6.30% | 7.47% | 16.68% |
 | static IR drop | 1.0% partitions, 2.0% top | 0.33% | 0.15% | 1.87% |
 | DRC and LVS | no error beyond a stock block's | pass | pass | not run; 1 router short |
 | egress throughput | 1 packet a cycle | | | 1.000 (workload run, r3) |
-| cells | ceiling 48,000 / 36,000 / 20,000 | 49,096 synthesized, 59,324 routed | 23,715 synthesized, 31,937 routed | 18,073 routed own |
+| cells | ceiling 48,000 / 36,000 / 20,000 | 49,096 synthesized, 59,334 routed | 23,715 synthesized, 31,937 routed | 18,073 routed own |
 
 ## Building
 
