@@ -30,7 +30,12 @@ FLOW_CTS_HOOKS_tsm_top := flow/tsm_top/pre_clock.tcl flow/tsm_top/clock.tcl flow
   flow/tsm_top/register_clocks.tcl
 
 # ... and balances them again on its global routes
-FLOW_GRT_HOOKS_tsm_top := flow/lib/partition_clocks.tcl flow/lib/macro_clocks.tcl flow/tsm_top/register_clocks.tcl
+FLOW_GRT_HOOKS_tsm_top := flow/lib/partition_clocks.tcl flow/lib/macro_clocks.tcl flow/tsm_top/register_clocks.tcl \
+  flow/tsm_top/route_layers.tcl
+
+# ... and routes in detail on its own layers after a global route that has
+# M8 in its range (route_layers.tcl)
+FLOW_ROUTE_HOOKS_tsm_top := flow/tsm_top/route_layers.tcl
 
 # The top keeps the partitions as black boxes in synthesis
 FLOW_SYNTH_HOOKS_tsm_top := flow/lib/blackbox_parameters.tcl
@@ -71,7 +76,7 @@ flow_cts_inputs       = flow/common.mk flow/$(1)/config.mk constraints/$(1).func
   $(FLOW_CTS_HOOKS_$(1))
 flow_grt_inputs       = flow/common.mk flow/$(1)/config.mk $(wildcard flow/$(1)/global_route.tcl) \
   $(FLOW_GRT_HOOKS_$(1))
-flow_route_inputs     = flow/common.mk flow/$(1)/config.mk
+flow_route_inputs     = flow/common.mk flow/$(1)/config.mk $(FLOW_ROUTE_HOOKS_$(1))
 flow_final_inputs     = flow/common.mk flow/$(1)/config.mk $(FLOW_FINAL_INPUTS_$(1))
 flow_report_inputs    = constraints/$(1).func.sdc constraints/$(1).shift.sdc flow/lib/checks.tcl \
   flow/lib/report_placed.tcl flow/lib/save_image.tcl
@@ -159,7 +164,8 @@ build/$(1)/hash/route: flow-force | build/$(1)/grt.odb
 	$$(call flow_stamp,build/$(1)/grt.odb $$(call flow_route_inputs,$(1)))
 
 build/$(1)/route.odb: build/$(1)/hash/route
-	$$(call flow_orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$$(call flow_orfs,$(1)) $$(if $$(FLOW_ROUTE_HOOKS_$(1)),PRE_DETAIL_ROUTE_TCL=$(CURDIR)/$$(FLOW_ROUTE_HOOKS_$(1))) \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $$(call flow_results,$(1))/5_route.odb $$@
 
 # ECO on the routed database: output port buffers, nets over their slew

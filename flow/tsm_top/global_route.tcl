@@ -2,6 +2,9 @@
 # global_route.tcl : top incremental routes, partition clocks balanced again
 # ----------------------------------------------------------------------------
 
+# M7 over the partitions is open to global routing (route_layers.tcl)
+source [file join [file dirname [info script]] route_layers.tcl]
+
 # The flow's incremental routes after repair may keep a local overflow from
 # the repair's new cells, which detailed routing settles, so they get
 # -allow_congestion. The first global route gets no such allowance

@@ -1,0 +1,44 @@
+# ----------------------------------------------------------------------------
+# route_layers.tcl : M7 over the partitions for the global router
+# ----------------------------------------------------------------------------
+
+# The global router counts a layer as blocked over a hard macro when the
+# layer below it is obstructed there and the layer above lies outside the
+# routing range, since a lone layer cannot turn. With M7 the top's last
+# signal layer, the partitions' M6 obstruction thus closed M7 over every
+# slice and the merger, though their abstracts leave it free: in run r8's
+# routed database none of the 441 vertical M7 runs over 20 um lay over a
+# slice, and clock and data nets from the middle channel to the south edge
+# ran round through the columns (about 280 um, up to 363 ps of slew). A
+# probe on r8's global-route database, stripped to the macros and the grid,
+# routed three test nets from the middle channel across a slice: with
+# signals on M2 to M7 they ran round the slice's edge; with M2 to M8 and M8
+# given no capacity, straight down M7 (113 um each), with M7's resource
+# rising from 388,237 to 1,026,870 and no demand on M8. Detailed routing then
+# kept the net on M7 with its range set back to M2 to M7.
+#
+# So every global route runs with M8 in its range at no capacity, and every
+# detailed route on the top's own range, M2 to M7, which detailed routing
+# takes from the database's routing layers (its own layer options are
+# deprecated); the database leaves detailed routing with that range.
+
+proc route_layers_global {} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8
+  set_global_routing_layer_adjustment M8 1.0
+}
+
+if {[info commands ::route_layers_flow_global_route] eq ""} {
+  rename ::global_route ::route_layers_flow_global_route
+  proc ::global_route {args} {
+    route_layers_global
+    ::route_layers_flow_global_route {*}$args
+  }
+}
+
+if {[info commands ::route_layers_flow_detailed_route] eq ""} {
+  rename ::detailed_route ::route_layers_flow_detailed_route
+  proc ::detailed_route {args} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    ::route_layers_flow_detailed_route {*}$args
+  }
+}
