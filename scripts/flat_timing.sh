@@ -31,6 +31,9 @@ runs=("$@")
 
 levels=(tsm_slice tsm_merger tsm_top)
 slices=(u_slice0 u_slice1 u_slice2 u_slice3)
+# The partition instances, whose registers the port reference leaves out
+# (flat_timing.tcl); FLAT_PARTITIONS names others, for a test of that guard
+partitions=${FLAT_PARTITIONS-"${slices[*]} u_merger"}
 threads=2
 outdir=build/flat/$source$([[ $parasitics == 0 ]] && echo -no-parasitics)
 mkdir -p "$outdir"
@@ -120,7 +123,7 @@ for (( index = 0; index < ${#runs[@]}; index += 2 )); do
   start=$SECONDS
   FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_SDC=constraints/tsm_top.$mode.sdc \
     FLAT_REPORTS=$run_dir FLAT_LIBS="$(kit_list "$corner") $macro_libs" \
-    FLAT_NETLISTS="$netlists" FLAT_SPEF="$spef" \
+    FLAT_NETLISTS="$netlists" FLAT_SPEF="$spef" FLAT_PARTITIONS="$partitions" \
     FLAT_DEVELOPMENT=$([[ $source == placed ]] && echo 1 || echo 0) \
     FLAT_IDEAL_CLOCKS=$([[ $source == placed ]] && echo 1 || echo 0) \
     sta -exit -no_init -no_splash -threads $threads scripts/flat_timing.tcl \

@@ -98,7 +98,53 @@ if {$ideal_clocks && !$development} {
 }
 set ::clock_tree_built [expr {!$ideal_clocks}]
 set_operating_conditions -analysis_type on_chip_variation
-source $sdc
+
+# The port budgets count from the mean clock arrival at the top's own
+# registers, as in the top's sign-off, where each partition is a timing view
+# whose inner clock latency lies in its arcs and is no register of the mean.
+# The flat netlist holds the partitions' registers too, many times more than
+# the top's, and a mean over all of them moved the reference by their inner
+# latency: on run r8's finals the input budgets into the slices' ingress
+# registers then failed by up to 38.5 ps where the top's own run met them.
+# While the SDC is read, the register list that its arrival helper takes
+# leaves out every register inside a partition instance (FLAT_PARTITIONS).
+set partitions [expr {[info exists ::env(FLAT_PARTITIONS)] ? $::env(FLAT_PARTITIONS) : {}}]
+foreach partition $partitions {
+  if {[get_cells -quiet $partition] eq ""} { fail "partition instance $partition is not in the netlist" }
+}
+if {![llength $partitions]} { fail "no partition instances named (FLAT_PARTITIONS)" }
+set ::flat_register_counts {}
+rename ::sta::all_registers ::sta::flat_all_registers
+proc ::sta::all_registers {args} {
+  set found [::sta::flat_all_registers {*}$args]
+  set kept {}
+  foreach object $found {
+    set name [sta::get_full_name $object]
+    set inner 0
+    foreach partition $::partitions {
+      if {[string match "$partition/*" $name]} { set inner 1; break }
+    }
+    if {!$inner} { lappend kept $object }
+  }
+  lappend ::flat_register_counts [llength $kept] [llength $found]
+  return $kept
+}
+set sdc_failed [catch { source $sdc } message options]
+rename ::sta::all_registers {}
+rename ::sta::flat_all_registers ::sta::all_registers
+if {$sdc_failed} { return -options $options $message }
+if {!$ideal_clocks} {
+  if {![llength $::flat_register_counts]} {
+    fail "the SDC asked for no register arrival: no port reference was taken"
+  }
+  foreach {kept found} $::flat_register_counts {
+    if {$kept == 0 || $kept == $found} {
+      fail "port reference: $kept of $found registers outside the partitions"
+    }
+  }
+  lassign $::flat_register_counts kept found
+  puts [format "%-22s %d of %d registers (the top's own)" "port reference" $kept $found]
+}
 if {!$ideal_clocks} {
   foreach clock [all_clocks] {
     if {![$clock is_virtual]} { set_propagated_clock $clock }
