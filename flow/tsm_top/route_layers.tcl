@@ -27,11 +27,52 @@ proc route_layers_global {} {
   set_global_routing_layer_adjustment M8 1.0
 }
 
+# Over a partition, M7 now gives the router vertical capacity where every
+# horizontal layer is closed, and the incremental routes inside the flow's
+# repair (run r9's first attempt, after 1,087 new buffers) stopped with
+# GRT-0232 on six one-gcell horizontal steps of capacity 0 at the partitions'
+# edges, which the full route's own iterations clear. Those internal routes
+# follow the setting of the last global_route call, so every call here
+# allows congestion, and a full route fails by itself on any overflow that
+# its report lists: the first route must still end without one. The router
+# writes that report only when something is congested (a probe: none after
+# a clean route, 11 entries after one with overflow), so the report is
+# removed before the route and a missing one after it means no overflow.
+proc route_layers_report_overflow {report} {
+  if {![file exists $report]} { return 0 }
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set count [regexp -all {violation type} $text]
+  if {!$count && [string trim $text] ne ""} {
+    utl::error FLW 951 "global route: congestion report $report not read"
+  }
+  return $count
+}
+
 if {[info commands ::route_layers_flow_global_route] eq ""} {
   rename ::global_route ::route_layers_flow_global_route
   proc ::global_route {args} {
     route_layers_global
+    set full [expr {"-start_incremental" ni $args && "-end_incremental" ni $args}]
+    if {$full} {
+      set at [lsearch -exact $args -congestion_report_file]
+      if {$at < 0} {
+        lappend args -congestion_report_file [file join $::env(REPORTS_DIR) congestion_full_route.rpt]
+        set at [lsearch -exact $args -congestion_report_file]
+      }
+      set report [lindex $args [expr {$at + 1}]]
+      file delete -force $report
+    }
+    if {"-allow_congestion" ni $args} { lappend args -allow_congestion }
     ::route_layers_flow_global_route {*}$args
+    if {$full} {
+      set overflows [route_layers_report_overflow $report]
+      if {$overflows} {
+        utl::error FLW 950 "global route: $overflows congested gcell edges left ($report)"
+      }
+      utl::info FLW 952 "global route: no overflow"
+    }
   }
 }
 
