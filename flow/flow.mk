@@ -37,6 +37,17 @@ FLOW_GRT_HOOKS_tsm_top := flow/lib/partition_clocks.tcl flow/lib/macro_clocks.tc
 # M8 in its range (route_layers.tcl)
 FLOW_ROUTE_HOOKS_tsm_top := flow/tsm_top/route_layers.tcl
 
+# A second ECO round on the first round's routed database, for the levels
+# named here: it repairs on that database's extracted parasitics, where the
+# first round repaired on global routes, and then routes every signal net
+# again as the first round does. The top's first round left two nets over
+# the slew limit in run r9. With only the changed nets cleared
+# (FLOW_ECO_REROUTE_ALL=0), the top's detailed routing of this round ended
+# in 208 connectivity breaks and a crash (run r9), as the partitions' rounds
+# had in runs r3 and r4.
+FLOW_ECO2_LEVELS := tsm_top
+flow_eco_result = build/$(1)/$(if $(filter $(1),$(FLOW_ECO2_LEVELS)),eco2,eco).odb
+
 # The top keeps the partitions as black boxes in synthesis
 FLOW_SYNTH_HOOKS_tsm_top := flow/lib/blackbox_parameters.tcl
 
@@ -90,7 +101,7 @@ define flow_level
 $(1)_json     = $$(or $$(DESIGN_JSON_$(1)),designs/$(1).json)
 $(1)_rtl      = $$(shell python3 scripts/design_files.py $$($(1)_json) files)
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) \
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) eco2-$(1) final-$(1) \
   picture-$(1) early-$(1) check-floorplan-$(1)
 
 # Synthesis
@@ -181,15 +192,27 @@ build/$(1)/eco.odb: build/$(1)/hash/eco
 	  FLOW_ODB=$(CURDIR)/build/$(1)/route.odb FLOW_SDC=$(CURDIR)/constraints/$(1).func.sdc \
 	  FLOW_ECO_ODB=$(CURDIR)/$$@
 
+# Second ECO round, where the level has one (FLOW_ECO2_LEVELS)
+eco2-$(1): build/$(1)/eco2.odb
+
+build/$(1)/hash/eco2: flow-force | build/$(1)/eco.odb
+	$$(call flow_stamp,build/$(1)/eco.odb flow/lib/eco_repair.tcl flow/lib/drc_cleanup.tcl constraints/$(1).func.sdc \
+	  $$(call flow_route_inputs,$(1)))
+
+build/$(1)/eco2.odb: build/$(1)/hash/eco2
+	$$(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair2 \
+	  FLOW_ODB=$(CURDIR)/build/$(1)/eco.odb FLOW_SDC=$(CURDIR)/constraints/$(1).func.sdc \
+	  FLOW_ECO_ODB=$(CURDIR)/$$@
+
 # Metal fill, the final database, netlist and parasitics, and the GDS, from
-# the database after the ECO
+# the database after the last ECO round
 final-$(1): build/$(1)/final.odb
 
-build/$(1)/hash/final: flow-force | build/$(1)/eco.odb $$(FLOW_FINAL_INPUTS_$(1))
-	$$(call flow_stamp,build/$(1)/eco.odb $$(call flow_final_inputs,$(1)))
+build/$(1)/hash/final: flow-force | $$(call flow_eco_result,$(1)) $$(FLOW_FINAL_INPUTS_$(1))
+	$$(call flow_stamp,$$(call flow_eco_result,$(1)) $$(call flow_final_inputs,$(1)))
 
 build/$(1)/final.odb: build/$(1)/hash/final
-	cp build/$(1)/eco.odb $$(call flow_results,$(1))/5_route.odb
+	cp $$(call flow_eco_result,$(1)) $$(call flow_results,$(1))/5_route.odb
 	$$(call flow_orfs,$(1)) do-finish
 	$$(call flow_orfs,$(1)) do-gds
 	cp $$(call flow_results,$(1))/6_final.gds build/$(1)/final.gds
