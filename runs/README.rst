@@ -32,6 +32,7 @@ r5   f0f483e  tsm_top     ECO     -2.5      -2.5      -5.6    0         56   2,2
 r6   f0f483e  tsm_top     ECO     -13.2     -13.2     +1.2    0         0    2,121       17,257
 r7   f0f483e  tsm_top     ECO     -25.9     -328.7    +4.2    0         0    2,212       18,470
 r8   f0f483e  tsm_top     ECO     -18.8     -28.9     +1.7    0         0    2,257       18,885
+r9   f0f483e  tsm_top     ECO     +34.1     0         +1.5    0         0    2,017       16,009
 ===  =======  ==========  ======  ========  ========  ======  ========  ===  ==========  ======
 
 The RTL column gives the commit whose RTL the run used. From r3 on, timing
@@ -45,7 +46,7 @@ registers have +2.6 ps) and hold, and the 56 DRC markers that sign-off's
 deck found in a fifth of the die's windows; its r6 row, sign-off's worst
 setup (one register on the reset's fanout) and hold; its r7 row, the same
 for paths inside the register block, and its r8 row for the reset's
-fanout again. The merger's RTL did
+fanout again; its r9 row, sign-off's after the first ECO round. The merger's RTL did
 not change between 3cf1904 and 198e475. Run r1 used a working copy that was
 not committed.
 
@@ -75,6 +76,10 @@ not committed.
   closed and the partitions balanced on the trace clock's registers; the
   long wires still avoid M7 over the slices, with the reset path, 7 slew
   pins and port skew at FF left.
+* r9_top_m7.rst: the top with M7 open to global routing over the
+  partitions, whose M6 obstruction had closed it; setup, port skew and the
+  flat run's setup met, with 2 slew pins after the first ECO round and hold
+  at two slice inputs in the flat run left.
 
 The pictures of the placed levels are in pictures/ and short report excerpts
 in excerpts/. The pictures of the routed partitions are written by

@@ -22,8 +22,9 @@ one change after freeze (`f0f483e`, with its reason); a later RTL change needs
 a reason from a report, a review or a failing test. The partitions' figures
 below come from run r4 ([runs/](runs/README.rst)), built on the outline at
 freeze with the flow of commits `ed71c2a` to `d6263cd` (the slice's second
-ECO round with that of `a2f07c9`); the top's come from run r8, built on the
-partitions' final views with the flow of commit `5720911`.
+ECO round with that of `a2f07c9`); the top's come from run r9, built on the
+partitions' final views with the flow of commit `49e3ffb` through its first
+ECO round.
 
 Closed:
 
@@ -52,30 +53,28 @@ Closed:
 
 Open:
 
-- `tsm_top` (run r8): the full `signoff run` ends SIGNOFF OPEN, 26 checks
-  passed and three open on the rows of `signoff/pending`. Slack: 3 setup
-  paths from the trace reset synchronizer across the die, worst -18.8 ps at
-  SS. Electrical: 7 pins over the 120 ps slew limit, the worst 363 ps, on
-  clock and data nets from the middle channel to the south edge, which the
-  router takes round the slices through the columns instead of over them on
-  M7 (no vertical M7 run over 20 um lies over a slice). Clocks: port skew
-  met at SS (35.4 ps) and TT (48.7 ps), 58.1 ps at FF against 55.55 ps
-  (24 of 533 port registers, those under such a clock net). DRC, LVS, IR
-  drop (1.87%), routing, macros and levels pass, and hold is met (+1.7 ps
-  at FF); hold buffers are 9.38% of its cell area, close to their limit.
-  The register tree is split at the merger and evened with delay buffers
-  (runs r7 and r8), which removed r6's crossing branch (port skew 91.1 ps
-  at SS then). Next: one register tree per channel fed down the columns,
-  delay buffers shared up the tree (commit `9126a37`, not yet run through
-  the flow), and the reason for the router's avoidance of M7 over the
-  partitions;
-- flat timing across the hierarchy on the r8 finals: func setup -38.5 ps at
-  SS on input ports into the ingress registers of slices 2 and 3, which the
-  top's own run meets, since the flat run counts port budgets from the mean
-  over every register of the flat netlist; hold -3.0 ps at FF (func and
-  shift) inside slice 2 at its inputs from the top; shift setup met (r7:
-  -25.9, -6.2, -2.0 ps). Which reference the flat run should take for the
-  port budgets is open;
+- `tsm_top` (run r9, first ECO round): the full `signoff run` ends with 26
+  checks passed and one open on its row of `signoff/pending`: electrical,
+  2 pins over the 120 ps slew limit at SS (worst 135 ps), on two
+  north-south nets of 70 and 92 um in the east column that the ECO round
+  routed again from scratch after repairing on their global routes. Setup
+  (+34.1 ps at SS), hold (+1.5 ps at FF), port skew (26.2 ps at SS,
+  20.7 ps at FF), DRC, LVS, IR drop (1.87%), routing, macros and levels
+  pass. Run r8's long wires round the slices came from the global router,
+  which closed M7 over every partition because their M6 obstruction left
+  it no layer to turn on; M7 is now open to it over the partitions
+  (`flow/tsm_top/route_layers.tcl`). That run's tally of the command still
+  reads SIGNOFF FAIL, since it named two pending rows (setup and port skew)
+  under which nothing failed any more; they are removed. Next: a second
+  ECO round that repairs on the routed database's extracted parasitics
+  (`make eco2-tsm_top`, in `flow/flow.mk`, not yet through sign-off);
+- flat timing across the hierarchy on the r9 finals, its port budgets now
+  counted from the top's own registers as in the top's sign-off (commit
+  `07c00ca`; before, from every flat register, which had failed r8's
+  inputs by 38.5 ps): setup met in both modes (func +9.2 ps at SS), hold -2.7 ps at FF (func and shift) at two
+  slice inputs from the top's registers, which the top's own run, timing
+  the slice by its view, meets by +2.1 ps: the view's scalar hold
+  constraint at the pin is about 5 ps short of the flat netlist's check;
 - `tsm_slice`: its hold slack (+2.9 ps at FF) is thin;
 - `make signoff` run end to end;
 - revision B0.
@@ -83,23 +82,23 @@ Open:
 ## Targets and results
 
 The targets are the specification's. Figures are from the sign-off runs and
-the project's checks: the partitions' of run r4, the top's of run r8 (its
-full sign-off run, SIGNOFF OPEN).
+the project's checks: the partitions' of run r4, the top's of run r9 after
+its first ECO round (its full sign-off run, one check open).
 
 | target | specification | slice | merger | top |
 |---|---|---|---|---|
-| trace clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns | WNS +6.6 ps | WNS +203.5 ps | WNS -18.8 ps (3 reset-fanout paths); outputs met |
-| hold at FF | 5 ps uncertainty | +2.9 ps | +7.3 ps | +1.7 ps |
-| data-net transition | 120 ps | met | met | 7 pins over (clock and data nets round the slices) |
-| registers on port paths | within 5% of the period (55.55 ps) of the mean | met | met | met at SS and TT; 58.1 ps at FF, 24 of 533 over |
+| trace clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns | WNS +6.6 ps | WNS +203.5 ps | WNS +34.1 ps |
+| hold at FF | 5 ps uncertainty | +2.9 ps | +7.3 ps | +1.5 ps |
+| data-net transition | 120 ps | met | met | 2 pins over, worst 135 ps |
+| registers on port paths | within 5% of the period (55.55 ps) of the mean | met | met | met: 26.2 ps at SS, 20.7 ps at FF |
 | utilization | 53% slices, 50% merger | 52.4% | 49.9% | |
 | top channels | at most 12 um | | | 11.90 um |
-| SLVT share of cells | at most 35% | 13.6% | 8.1% | 11.5% |
-| hold buffers | under 10% of cell area | 6.30% | 7.47% | 9.38% |
+| SLVT share of cells | at most 35% | 13.6% | 8.1% | 11.1% |
+| hold buffers | under 10% of cell area | 6.30% | 7.47% | 3.10% |
 | static IR drop | 1.0% partitions, 2.0% top | 0.33% | 0.15% | 1.87% |
 | DRC and LVS | no error beyond a stock block's | pass | pass | pass |
-| egress throughput | 1 packet a cycle | | | 1.000 (bench in the r8 sign-off run) |
-| cells | ceiling 48,000 / 36,000 / 20,000 | 49,096 synthesized, 59,334 routed | 23,715 synthesized, 31,937 routed | 8,129 synthesized, 18,885 routed own |
+| egress throughput | 1 packet a cycle | | | 1.000 (bench in the r9 sign-off run) |
+| cells | ceiling 48,000 / 36,000 / 20,000 | 49,096 synthesized, 59,334 routed | 23,715 synthesized, 31,937 routed | 8,129 synthesized, 16,009 routed own |
 
 ## Building
 
