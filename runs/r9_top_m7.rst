@@ -131,3 +131,20 @@ gives that path +2.1 ps: the view's scalar hold constraint at the pin
 check, with the slice's inner clock tree seen from the top's clock net. On
 r8 the same comparison at ``u_slice2/in_flit_q[34]`` gave +4.4 ps with the
 view and -3.0 ps flat (a probe with sta on both).
+
+5 Second ECO round
+==================
+
+The new stage ``eco2`` (commit b5f737a) runs the ECO script once more on
+the first round's routed database. Its first attempt cleared only the
+changed nets' wires (``FLOW_ECO_REROUTE_ALL=0``): detailed routing ended in
+208 connectivity breaks and a crash, as the partitions' rounds had in runs
+r3 and r4. The second attempt routes every net again: on the routed
+database's extraction it buffered 79 nets over the 90 ps target and added
+31 hold buffers, then on the new global routes (no overflow) 35 more nets
+and 3 hold buffers. Detailed routing ended with 4 shorts on M6 where
+``cand_pkt[108]``, ``cand_pkt[483]`` and ``bcast_horizon[32]`` meet the
+merger's and slice 3's obstruction at their edges, and two cleanup rounds
+that routed those three nets again left them (5 markers). The round had not
+ended when this record was written, so it has no sign-off run; the design's
+figures above are the first round's.

@@ -24,7 +24,9 @@ below come from run r4 ([runs/](runs/README.rst)), built on the outline at
 freeze with the flow of commits `ed71c2a` to `d6263cd` (the slice's second
 ECO round with that of `a2f07c9`); the top's come from run r9, built on the
 partitions' final views with the flow of commit `49e3ffb` through its first
-ECO round.
+ECO round. The flow from commit `b5f737a` on adds the top's second ECO round,
+whose result has had no sign-off run, so `make` now builds a top that
+differs from run r9's.
 
 Closed:
 
@@ -67,7 +69,9 @@ Open:
   reads SIGNOFF FAIL, since it named two pending rows (setup and port skew)
   under which nothing failed any more; they are removed. Next: a second
   ECO round that repairs on the routed database's extracted parasitics
-  (`make eco2-tsm_top`, in `flow/flow.mk`, not yet through sign-off);
+  (`make eco2-tsm_top`, in `flow/flow.mk`): its first run left four shorts
+  where three nets meet the partitions' M6 obstruction at their edges,
+  which two cleanup rounds did not clear, and it has had no sign-off run;
 - flat timing across the hierarchy on the r9 finals, its port budgets now
   counted from the top's own registers as in the top's sign-off (commit
   `07c00ca`; before, from every flat register, which had failed r8's
@@ -127,4 +131,5 @@ on the top, takes the slice and the merger through placement with scan
 stitching, the flow's placed checks and the floorplan and scan target check
 (which walks every chain), and runs `signoff run --early` on every level.
 `.ci/run` installs what it needs and calls it. `.ci/run` passed on a clean
-clone of commit `75aaa8f` with an empty HOME in about 15 minutes.
+clone of commit `e36996a` with an empty HOME in about 24 minutes, beside a
+flow run on the same machine (15 minutes alone, on `75aaa8f`).
