@@ -44,8 +44,11 @@ FLOW_ROUTE_HOOKS_tsm_top := flow/tsm_top/route_layers.tcl
 # the slew limit in run r9. With only the changed nets cleared
 # (FLOW_ECO_REROUTE_ALL=0), the top's detailed routing of this round ended
 # in 208 connectivity breaks and a crash (run r9), as the partitions' rounds
-# had in runs r3 and r4.
-FLOW_ECO2_LEVELS := tsm_top
+# had in runs r3 and r4. Routing every net again, it brought the slew misses
+# to one pin at 120.7 ps but left a short on M6 against slice 3's
+# obstruction that three cleanup rounds did not clear, which sign-off's
+# routing check fails (run r9), so no level takes the round for now.
+FLOW_ECO2_LEVELS :=
 flow_eco_result = build/$(1)/$(if $(filter $(1),$(FLOW_ECO2_LEVELS)),eco2,eco).odb
 
 # The top keeps the partitions as black boxes in synthesis

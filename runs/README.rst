@@ -33,6 +33,7 @@ r6   f0f483e  tsm_top     ECO     -13.2     -13.2     +1.2    0         0    2,1
 r7   f0f483e  tsm_top     ECO     -25.9     -328.7    +4.2    0         0    2,212       18,470
 r8   f0f483e  tsm_top     ECO     -18.8     -28.9     +1.7    0         0    2,257       18,885
 r9   f0f483e  tsm_top     ECO     +34.1     0         +1.5    0         0    2,017       16,009
+r9   f0f483e  tsm_top     ECO 2   +6.5      0         +0.3    0         0    2,032       16,173
 ===  =======  ==========  ======  ========  ========  ======  ========  ===  ==========  ======
 
 The RTL column gives the commit whose RTL the run used. From r3 on, timing
@@ -46,7 +47,8 @@ registers have +2.6 ps) and hold, and the 56 DRC markers that sign-off's
 deck found in a fifth of the die's windows; its r6 row, sign-off's worst
 setup (one register on the reset's fanout) and hold; its r7 row, the same
 for paths inside the register block, and its r8 row for the reset's
-fanout again; its r9 row, sign-off's after the first ECO round. The merger's RTL did
+fanout again; its r9 rows, sign-off's after the first ECO round and after
+the second, whose one router short fails sign-off's routing check. The merger's RTL did
 not change between 3cf1904 and 198e475. Run r1 used a working copy that was
 not committed.
 

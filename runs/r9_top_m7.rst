@@ -144,7 +144,35 @@ database's extraction it buffered 79 nets over the 90 ps target and added
 31 hold buffers, then on the new global routes (no overflow) 35 more nets
 and 3 hold buffers. Detailed routing ended with 4 shorts on M6 where
 ``cand_pkt[108]``, ``cand_pkt[483]`` and ``bcast_horizon[32]`` meet the
-merger's and slice 3's obstruction at their edges, and two cleanup rounds
-that routed those three nets again left them (5 markers). The round had not
-ended when this record was written, so it has no sign-off run; the design's
-figures above are the first round's.
+merger's and slice 3's obstruction at their edges, and three cleanup
+rounds that routed those three nets again left them.
+
+Its final database (16,173 cells, 2,031.9 um2) was run through the full
+sign-off command (excerpts/r9_eco2_tsm_top_signoff.txt):
+
+::
+
+   OPEN  electrical   slew/func/SS: 1 pins over; worst wire9852/A 0.1207 ns (at most 0.12)
+   FAIL  routing      rules/Short/M6: bcast_horizon[32] and inst:u_slice3 at 266.778 96.912 um
+
+The run passed 27 checks, DRC and LVS among them, with setup (+6.5 ps at
+SS), hold (+0.3 ps at FF) and port skew met in every mode and corner
+(SIGNOFF FAIL on routing, open on electrical). The routing check fails on the one short that the router's
+own report also lists; it is no pending row, so the stage is not taken by
+the flow for now (``FLOW_ECO2_LEVELS`` is empty) and the design's figures
+are the first round's. Flat timing on these finals passes in every mode
+and corner (excerpts/r9_eco2_flat_timing.txt): func setup +6.5 ps, hold
++0.3 ps at FF, shift setup +738.6 ps, after the round's hold repair on
+the extraction (31 buffers with a 10 ps margin, then 3); which of those
+buffers lie on the slice inputs that failed before was not read. Own checks on it: SLVT 11.2%, hold buffers 3.20%,
+B0 53 nets over 90 ps and 47 hold endpoints under 10 ps (allowance 808),
+scan flush of the 8 chains passes.
+
+Next:
+
+* Detailed routes that keep M6 clear of the partitions' obstruction at
+  their edges, so that the second round can be taken, and its last slew pin
+  (120.7 ps).
+* The flat hold at the slice inputs after the first round (-2.7 ps), which
+  passes on the second round's finals (+0.3 ps): a hold repair on the
+  routed extraction in the round that is taken.

@@ -24,9 +24,9 @@ below come from run r4 ([runs/](runs/README.rst)), built on the outline at
 freeze with the flow of commits `ed71c2a` to `d6263cd` (the slice's second
 ECO round with that of `a2f07c9`); the top's come from run r9, built on the
 partitions' final views with the flow of commit `49e3ffb` through its first
-ECO round. The flow from commit `b5f737a` on adds the top's second ECO round,
-whose result has had no sign-off run, so `make` now builds a top that
-differs from run r9's.
+ECO round. The flow has a second ECO round for the top (`make
+eco2-tsm_top`), which no level takes for now, so that `make` builds run r9's
+top.
 
 Closed:
 
@@ -67,18 +67,21 @@ Open:
   it no layer to turn on; M7 is now open to it over the partitions
   (`flow/tsm_top/route_layers.tcl`). That run's tally of the command still
   reads SIGNOFF FAIL, since it named two pending rows (setup and port skew)
-  under which nothing failed any more; they are removed. Next: a second
-  ECO round that repairs on the routed database's extracted parasitics
-  (`make eco2-tsm_top`, in `flow/flow.mk`): its first run left four shorts
-  where three nets meet the partitions' M6 obstruction at their edges,
-  which two cleanup rounds did not clear, and it has had no sign-off run;
+  under which nothing failed any more; they are removed. A second ECO
+  round that repairs on the routed database's extracted parasitics
+  (`make eco2-tsm_top`) brought slew to one pin at 120.7 ps and made flat
+  timing pass, but left a short on M6 against slice 3's obstruction at its
+  edge, which sign-off's routing check fails; the flow does not take it
+  for now. Next: detailed routes that keep M6 clear of the partitions'
+  edges, so that the second round can be taken;
 - flat timing across the hierarchy on the r9 finals, its port budgets now
   counted from the top's own registers as in the top's sign-off (commit
   `07c00ca`; before, from every flat register, which had failed r8's
   inputs by 38.5 ps): setup met in both modes (func +9.2 ps at SS), hold -2.7 ps at FF (func and shift) at two
   slice inputs from the top's registers, which the top's own run, timing
   the slice by its view, meets by +2.1 ps: the view's scalar hold
-  constraint at the pin is about 5 ps short of the flat netlist's check;
+  constraint at the pin is about 5 ps short of the flat netlist's check.
+  On the second ECO round's finals every flat run passes (hold +0.3 ps);
 - `tsm_slice`: its hold slack (+2.9 ps at FF) is thin;
 - `make signoff` run end to end;
 - revision B0.
