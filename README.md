@@ -134,5 +134,6 @@ on the top, takes the slice and the merger through placement with scan
 stitching, the flow's placed checks and the floorplan and scan target check
 (which walks every chain), and runs `signoff run --early` on every level.
 `.ci/run` installs what it needs and calls it. `.ci/run` passed on a clean
-clone of commit `e36996a` with an empty HOME in about 24 minutes, beside a
-flow run on the same machine (15 minutes alone, on `75aaa8f`).
+clone of commit `750b1f6` with an empty HOME in about 22 minutes, beside
+other runs' last minutes on the same machine (15 minutes alone, on
+`75aaa8f`).
