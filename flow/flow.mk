@@ -41,15 +41,23 @@ FLOW_ROUTE_HOOKS_tsm_top := flow/tsm_top/route_layers.tcl
 # named here: it repairs on that database's extracted parasitics, where the
 # first round repaired on global routes, and then routes every signal net
 # again as the first round does. The top's first round left two nets over
-# the slew limit in run r9. With only the changed nets cleared
-# (FLOW_ECO_REROUTE_ALL=0), the top's detailed routing of this round ended
-# in 208 connectivity breaks and a crash (run r9), as the partitions' rounds
-# had in runs r3 and r4. Routing every net again, it brought the slew misses
-# to one pin at 120.7 ps but left a short on M6 against slice 3's
-# obstruction that three cleanup rounds did not clear, which sign-off's
-# routing check fails (run r9), so no level takes the round for now.
-FLOW_ECO2_LEVELS :=
-flow_eco_result = build/$(1)/$(if $(filter $(1),$(FLOW_ECO2_LEVELS)),eco2,eco).odb
+# the slew limit in run r9 and the flat run's hold at two slice inputs. With
+# only the changed nets cleared (FLOW_ECO_REROUTE_ALL=0), the top's detailed
+# routing of this round ended in 208 connectivity breaks and a crash (run
+# r9), as the partitions' rounds had in runs r3 and r4. Routing every net
+# again, it brought the slew misses to one pin at 120.7 ps and the flat hold
+# to +0.3 ps, with one short of an M7 via against slice 3's M6 obstruction
+# at its edge, which the top's detailed routes now keep clear of
+# (route_layers.tcl).
+FLOW_ECO2_LEVELS := tsm_top
+flow_eco_routed = build/$(1)/$(if $(filter $(1),$(FLOW_ECO2_LEVELS)),eco2,eco).odb
+
+# After the last round, the levels named here swap the drivers of the pins
+# nearest their slew limit to SLVT cells of the same layout, without
+# rerouting (eco_slew.tcl): every round's new routes had left the top a
+# pin or two over the limit (run r9)
+FLOW_SLEW_ECO_LEVELS := tsm_top
+flow_eco_result = $(if $(filter $(1),$(FLOW_SLEW_ECO_LEVELS)),build/$(1)/eco_slew.odb,$(call flow_eco_routed,$(1)))
 
 # The top keeps the partitions as black boxes in synthesis
 FLOW_SYNTH_HOOKS_tsm_top := flow/lib/blackbox_parameters.tcl
@@ -104,7 +112,7 @@ define flow_level
 $(1)_json     = $$(or $$(DESIGN_JSON_$(1)),designs/$(1).json)
 $(1)_rtl      = $$(shell python3 scripts/design_files.py $$($(1)_json) files)
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) eco2-$(1) final-$(1) \
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) eco2-$(1) eco-slew-$(1) final-$(1) \
   picture-$(1) early-$(1) check-floorplan-$(1)
 
 # Synthesis
@@ -205,6 +213,19 @@ build/$(1)/hash/eco2: flow-force | build/$(1)/eco.odb
 build/$(1)/eco2.odb: build/$(1)/hash/eco2
 	$$(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair2 \
 	  FLOW_ODB=$(CURDIR)/build/$(1)/eco.odb FLOW_SDC=$(CURDIR)/constraints/$(1).func.sdc \
+	  FLOW_ECO_ODB=$(CURDIR)/$$@
+
+# Drivers of the pins nearest their slew limit swapped to SLVT cells of the
+# same layout, where the level has the stage (FLOW_SLEW_ECO_LEVELS)
+eco-slew-$(1): build/$(1)/eco_slew.odb
+
+build/$(1)/hash/eco_slew: flow-force | $$(call flow_eco_routed,$(1))
+	$$(call flow_stamp,$$(call flow_eco_routed,$(1)) flow/lib/eco_slew.tcl constraints/$(1).func.sdc \
+	  flow/lib/layer_rc.tcl flow/common.mk flow/$(1)/config.mk)
+
+build/$(1)/eco_slew.odb: build/$(1)/hash/eco_slew
+	$$(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_slew.tcl RUN_LOG_NAME_STEM=eco_slew \
+	  FLOW_ODB=$(CURDIR)/$$(call flow_eco_routed,$(1)) FLOW_SDC=$(CURDIR)/constraints/$(1).func.sdc \
 	  FLOW_ECO_ODB=$(CURDIR)/$$@
 
 # Metal fill, the final database, netlist and parasitics, and the GDS, from
