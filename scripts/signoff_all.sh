@@ -37,9 +37,10 @@ step layout-top make final-tsm_top NUM_CORES=$(( 2 * threads ))
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The partitions first: the top's levels check reads their runs
+# The partitions first: the top's levels check reads their runs. Each run
+# writes its figures to runs/signoff.csv.
 for level in tsm_slice tsm_merger tsm_top; do
-  step "signoff-$level" signoff run "signoff/$level.toml"
+  step "signoff-$level" signoff run "signoff/$level.toml" -j $(( 2 * threads )) --record
   grep -h "^SIGNOFF" "$log/signoff-$level.log" | tee -a "$summary"
 done
 
