@@ -16,7 +16,8 @@
 # functional constraints, falls below 5 ps (FLOW_SLEW_SWAP_HOLD) or below
 # its value before the swap where that was less. A pin left over its limit
 # is named in a warning and the database is written as it is, for sign-off
-# to judge.
+# to judge. So is a swap that takes the slew on a net feeding the driver
+# over the target, or higher where it was over already.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -119,6 +120,26 @@ proc eco_slew_twin {master} {
   return $other
 }
 
+# The worst slew on the nets that feed an instance: an SLVT cell's inputs
+# load them more (on run r9's first-round finals, a swap took a slice
+# input from under the target to 113 ps)
+proc eco_slew_feed {inst} {
+  set worst 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set pin [get_pins -quiet "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      if {$pin eq ""} continue
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $worst} { set worst $slew }
+    }
+  }
+  return $worst
+}
+
 proc eco_slew_hold {inst} {
   set slack inf
   foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
@@ -154,11 +175,18 @@ foreach entry [lsort -real -decreasing -index 1 [eco_slew_pins $limit $target]] 
     continue
   }
   set before [eco_slew_hold $inst]
+  set feed_before [eco_slew_feed $inst]
   $inst swapMaster $twin
   set hold [eco_slew_hold $inst]
+  set feed [eco_slew_feed $inst]
   if {$hold < $hold_floor && $hold < $before} {
     $inst swapMaster $master
     lappend kept "$name ([$inst getName]: hold [format %.1f $hold])"
+    continue
+  }
+  if {$feed > $target && $feed > $feed_before} {
+    $inst swapMaster $master
+    lappend kept "$name ([$inst getName]: input net slew [format %.1f $feed])"
     continue
   }
   incr swapped
