@@ -46,9 +46,9 @@ FLOW_ROUTE_HOOKS_tsm_top := flow/tsm_top/route_layers.tcl
 # routing of this round ended in 208 connectivity breaks and a crash (run
 # r9), as the partitions' rounds had in runs r3 and r4. Routing every net
 # again, it brought the slew misses to one pin at 120.7 ps and the flat hold
-# to +0.3 ps, with one short of an M7 via against slice 3's M6 obstruction
-# at its edge, which the top's detailed routes now keep clear of
-# (route_layers.tcl).
+# to +0.3 ps, with one short against slice 3's M6 obstruction at its pin
+# edge, where the supply grid's M5 straps left a column of 0.83 um; they now
+# keep 1.4 um or more from the partitions' pin edges (pdn.tcl).
 FLOW_ECO2_LEVELS := tsm_top
 flow_eco_routed = build/$(1)/$(if $(filter $(1),$(FLOW_ECO2_LEVELS)),eco2,eco).odb
 

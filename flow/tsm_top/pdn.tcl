@@ -17,7 +17,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 4.32  -offset 1.08
+# The M5 straps keep 1.4 um or more from the partitions' pin edges (offset
+# 1.944 um): at offset 1.08 a strap pair stood 0.83 um west of slices 2 and
+# 3 and a lone strap 0.76 um east of slices 0 and 1, beside 414 M4 pins on
+# each of those edges. The second ECO round of run r9 and the first of run
+# r10 each kept one or two shorts at slice 3's pin edge, against its M6
+# obstruction, that three cleanup rounds did not clear.
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 4.32  -offset 1.944
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32  -offset 1.08
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8  -offset 2.16
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.4   -pitch 21.6  -offset 4.32

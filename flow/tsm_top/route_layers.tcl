@@ -76,71 +76,10 @@ if {[info commands ::route_layers_flow_global_route] eq ""} {
   }
 }
 
-# M7 is free over the partitions, but a via down from it is not: its M6
-# landing meets their M6 obstruction. Where that obstruction reaches a
-# partition's vertical edge (the slices' inner edges and both edges of the
-# merger), the M7 track just inside the edge lies over it, and a via on that
-# track shorts against it. The second ECO round of run r9 routed
-# bcast_horizon[32] up such a track 8 nm inside slice 3's west edge with its
-# via down to M6 beside the slice's pin, and three cleanup rounds kept that
-# short; its routes had met the same at the merger's edges (cand_pkt[108]
-# and [483]) before the router cleared them. So while detailed routing runs,
-# M7 is obstructed in a strip along each such edge, from 0.1 um outside to
-# 0.3 um inside it and 0.3 um past the obstruction's ends, and the strips go
-# again afterwards. M7 runs over a partition keep every track further in.
-proc route_layers_edge_strips {} {
-  set block [ord::get_db_block]
-  set tech [ord::get_db_tech]
-  set m7 [$tech findLayer M7]
-  set dbu [$tech getDbUnitsPerMicron]
-  set outside [expr {round(0.1 * $dbu)}]
-  set inside [expr {round(0.3 * $dbu)}]
-  set strips {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock]} continue
-    set orient [$inst getOrient]
-    if {$orient ni {R0 MX MY R180}} {
-      utl::error FLW 953 "route layers: [$inst getName] has orientation $orient"
-    }
-    set box [$inst getBBox]
-    set width [$master getWidth]
-    set height [$master getHeight]
-    foreach obstruction [$master getObstructions] {
-      if {[[$obstruction getTechLayer] getName] ne "M6"} continue
-      set x0 [$obstruction xMin]
-      set x1 [$obstruction xMax]
-      set y0 [$obstruction yMin]
-      set y1 [$obstruction yMax]
-      if {$orient in {MY R180}} { lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1 }
-      if {$orient in {MX R180}} { lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1 }
-      set x0 [expr {[$box xMin] + $x0}]
-      set x1 [expr {[$box xMin] + $x1}]
-      set y0 [expr {[$box yMin] + $y0 - $inside}]
-      set y1 [expr {[$box yMin] + $y1 + $inside}]
-      if {$x0 - [$box xMin] < $outside} {
-        set edge [$box xMin]
-        lappend strips [odb::dbObstruction_create $block $m7 \
-          [expr {$edge - $outside}] $y0 [expr {$edge + $inside}] $y1]
-      }
-      if {[$box xMax] - $x1 < $outside} {
-        set edge [$box xMax]
-        lappend strips [odb::dbObstruction_create $block $m7 \
-          [expr {$edge - $inside}] $y0 [expr {$edge + $outside}] $y1]
-      }
-    }
-  }
-  utl::info FLW 954 "route layers: M7 obstructed along [llength $strips] partition edges"
-  return $strips
-}
-
 if {[info commands ::route_layers_flow_detailed_route] eq ""} {
   rename ::detailed_route ::route_layers_flow_detailed_route
   proc ::detailed_route {args} {
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-    set strips [route_layers_edge_strips]
-    catch {::route_layers_flow_detailed_route {*}$args} result options
-    foreach strip $strips { odb::dbObstruction_destroy $strip }
-    return -options $options $result
+    ::route_layers_flow_detailed_route {*}$args
   }
 }
