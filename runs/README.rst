@@ -34,6 +34,7 @@ r7   f0f483e  tsm_top     ECO     -25.9     -328.7    +4.2    0         0    2,2
 r8   f0f483e  tsm_top     ECO     -18.8     -28.9     +1.7    0         0    2,257       18,885
 r9   f0f483e  tsm_top     ECO     +34.1     0         +1.5    0         0    2,017       16,009
 r9   f0f483e  tsm_top     ECO 2   +6.5      0         +0.3    0         0    2,032       16,173
+r10  f0f483e  tsm_top     ECO 2   -         -         -       0         -    -           -
 ===  =======  ==========  ======  ========  ========  ======  ========  ===  ==========  ======
 
 The RTL column gives the commit whose RTL the run used. From r3 on, timing
@@ -48,7 +49,9 @@ deck found in a fifth of the die's windows; its r6 row, sign-off's worst
 setup (one register on the reset's fanout) and hold; its r7 row, the same
 for paths inside the register block, and its r8 row for the reset's
 fanout again; its r9 rows, sign-off's after the first ECO round and after
-the second, whose one router short fails sign-off's routing check. The merger's RTL did
+the second, whose one router short fails sign-off's routing check; its r10
+row, a second ECO round stopped in its cleanup with 2 router shorts, which
+reached no final database. The merger's RTL did
 not change between 3cf1904 and 198e475. Run r1 used a working copy that was
 not committed.
 
@@ -82,6 +85,10 @@ not committed.
   partitions, whose M6 obstruction had closed it; setup, port skew and the
   flat run's setup met, with 2 slew pins after the first ECO round and hold
   at two slice inputs in the flat run left.
+* r10_top_edges.rst: the top with M7 strips along the partitions' edges in
+  detailed routing and a slew stage after the last ECO round; both ECO
+  rounds kept router shorts at the slices' pin edges, beside the supply
+  grid's M5 straps, and the run was stopped.
 
 The pictures of the placed levels are in pictures/ and short report excerpts
 in excerpts/. The pictures of the routed partitions are written by

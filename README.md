@@ -24,9 +24,12 @@ below come from run r4 ([runs/](runs/README.rst)), built on the outline at
 freeze with the flow of commits `ed71c2a` to `d6263cd` (the slice's second
 ECO round with that of `a2f07c9`); the top's come from run r9, built on the
 partitions' final views with the flow of commit `49e3ffb` through its first
-ECO round. The flow has a second ECO round for the top (`make
-eco2-tsm_top`), which no level takes for now, so that `make` builds run r9's
-top.
+ECO round. The flow at this commit differs from r9's for the top: it takes
+a second ECO round, then swaps the drivers of pins near the slew limit to
+SLVT cells without rerouting (`flow/lib/eco_slew.tcl`), and its supply grid
+keeps the M5 straps 1.4 um or more from the partitions' pin edges (commit
+`b017c01`). That flow (run r11) had not been run through sign-off at this
+commit, so `make` builds a top whose figures are not yet known.
 
 Closed:
 
@@ -50,40 +53,43 @@ Closed:
   checks (`make check-targets-LEVEL`), the B0 measurement
   (`make measure-b0-LEVEL`) and the floorplan check with its rail feed
   measure (`make check-floorplan-LEVEL`), each seen to fail on a bad input;
-- `make signoff`, which builds every level and runs the command and those
-  checks (not yet run end to end).
+- `make signoff`, which builds every level, runs the command on each
+  (recording its figures in `runs/signoff.csv`) and those checks (not yet
+  run end to end);
+- a slew stage after the last ECO round (`make eco-slew-tsm_top`), which
+  changes no wire: on run r9's second-round finals it took the last pin over
+  the limit from 120.7 ps to under 108 ps with hold unchanged (+0.28 ps).
 
 Open:
 
 - `tsm_top` (run r9, first ECO round): the full `signoff run` ends with 26
   checks passed and one open on its row of `signoff/pending`: electrical,
-  2 pins over the 120 ps slew limit at SS (worst 135 ps), on two
-  north-south nets of 70 and 92 um in the east column that the ECO round
-  routed again from scratch after repairing on their global routes. Setup
-  (+34.1 ps at SS), hold (+1.5 ps at FF), port skew (26.2 ps at SS,
+  2 pins over the 120 ps slew limit at SS (worst 135 ps, a net of 84 um on
+  M3 that the ECO round routed again after repairing on its global route).
+  Setup (+34.1 ps at SS), hold (+1.5 ps at FF), port skew (26.2 ps at SS,
   20.7 ps at FF), DRC, LVS, IR drop (1.87%), routing, macros and levels
-  pass. Run r8's long wires round the slices came from the global router,
-  which closed M7 over every partition because their M6 obstruction left
-  it no layer to turn on; M7 is now open to it over the partitions
-  (`flow/tsm_top/route_layers.tcl`). That run's tally of the command still
-  reads SIGNOFF FAIL, since it named two pending rows (setup and port skew)
-  under which nothing failed any more; they are removed. A second ECO
-  round that repairs on the routed database's extracted parasitics
-  (`make eco2-tsm_top`) brought slew to one pin at 120.7 ps and made flat
-  timing pass, but left a short on M6 against slice 3's obstruction at its
-  edge, which sign-off's routing check fails; the flow does not take it
-  for now. Next: detailed routes that keep M6 clear of the partitions'
-  edges, so that the second round can be taken;
-- flat timing across the hierarchy on the r9 finals, its port budgets now
+  pass. The second ECO round, which repairs on the routed extraction,
+  fixes that slew and the flat hold below, but in run r9 it kept one
+  router short against slice 3's M6 obstruction at its pin edge, and in run
+  r10, with M7 strips along the partitions' edges in detailed routing,
+  both rounds kept two (runs/r10_top_edges.rst; the strips pushed the M7
+  landings inward and are removed). Every short lay at a slice's pin edge
+  beside the supply grid's M5 straps, 0.76 and 0.83 um from the slices'
+  edges; run r11 moves them to 1.4 um or more (`b017c01`), from the top's
+  floorplan on;
+- flat timing across the hierarchy on the r9 finals, its port budgets
   counted from the top's own registers as in the top's sign-off (commit
-  `07c00ca`; before, from every flat register, which had failed r8's
-  inputs by 38.5 ps): setup met in both modes (func +9.2 ps at SS), hold -2.7 ps at FF (func and shift) at two
-  slice inputs from the top's registers, which the top's own run, timing
-  the slice by its view, meets by +2.1 ps: the view's scalar hold
-  constraint at the pin is about 5 ps short of the flat netlist's check.
-  On the second ECO round's finals every flat run passes (hold +0.3 ps);
+  `07c00ca`): setup met in both modes (func +9.2 ps at SS), hold -2.7 ps at
+  FF (func and shift) at two slice inputs from the top's registers, which
+  the top's own run, timing the slice by its view, meets by +2.1 ps: the
+  view's scalar hold constraint at the pin is about 5 ps short of the flat
+  netlist's check. On r9's second-round finals every flat run passes (hold
+  +0.3 ps);
 - `tsm_slice`: its hold slack (+2.9 ps at FF) is thin;
-- `make signoff` run end to end;
+- `make signoff` run end to end: the inputs of the merger's ECO stage have
+  changed in content since its r4 build (which file was not read), so
+  `make` would build its ECO round again and then the top from its
+  placement, several hours before the sign-off runs; not run;
 - revision B0.
 
 ## Targets and results
@@ -134,6 +140,7 @@ on the top, takes the slice and the merger through placement with scan
 stitching, the flow's placed checks and the floorplan and scan target check
 (which walks every chain), and runs `signoff run --early` on every level.
 `.ci/run` installs what it needs and calls it. `.ci/run` passed on a clean
-clone of commit `750b1f6` with an empty HOME in about 22 minutes, beside
-other runs' last minutes on the same machine (15 minutes alone, on
-`75aaa8f`).
+clone of commit `9436500` with an empty HOME in 1,443 s, beside two runs of
+the top's flow on the same machine (15 minutes alone, on `75aaa8f`); the
+commits after it change the top's supply grid and route hooks, the records
+and this file, none of which CI reads.
