@@ -88,7 +88,8 @@ not committed.
 * r10_top_edges.rst: the top with M7 strips along the partitions' edges in
   detailed routing and a slew stage after the last ECO round; both ECO
   rounds kept router shorts at the slices' pin edges, beside the supply
-  grid's M5 straps, and the run was stopped.
+  grid's M5 straps, and the run was stopped; what run r11, with the
+  straps moved, had reached when the record was written.
 
 The pictures of the placed levels are in pictures/ and short report excerpts
 in excerpts/. The pictures of the routed partitions are written by

@@ -84,13 +84,29 @@ gives the detailed router:
   nets' turns up to M7 share that column with the straps' own M5 to M6
   vias.
 
-4 Next
-======
+4 Next: run r11
+===============
 
-Run r11 with the flow of commit b017c01: the M5 straps' offset goes from
+Run r11 takes the flow of commit b017c01: the M5 straps' offset goes from
 1.08 to 1.944 um, which keeps them 1.43 um (slices 0 and 1), 4.28 um
 (slices 2 and 3), 1.48 um and 2.96 um (the merger) from the partitions'
-edges, and the strips are removed. The top is then built again from its
-floorplan. It was started before this record was written and had
-reached detailed routing of its route stage when it was written; its IR drop, with
-one strap pair fewer in the east channel, is to be read in its sign-off run.
+edges, and the strips are removed. It builds the top again from its
+floorplan, on 8 threads, and was running when this record was written.
+What it had reached by then, from its stage logs:
+
+* global route without overflow at 15.03% use (M7 5.38%);
+* detailed routing of the route stage ended with 2 shorts on M6 at slice
+  3's west edge, ``bcast_time[14]`` and ``bcast_horizon[42]``, 35 and 99 nm
+  into the slice;
+* its first ECO round, which routes every net again, ended with 0
+  violations and needed no cleanup (188 buffers in 178 nets and 98 hold
+  buffers on the routed extraction, then 105 buffers in 72 nets and 33
+  hold buffers on the new global routes).
+
+So the straps' move did not remove the cause: in all three runs every
+short is a net of the broadcast bus (``bcast_horizon``, ``bcast_time``),
+whose pins sit five to the micron along slice 3's west edge (and slice 0's
+east edge) between y 95 and 107 um, and each full route of the top has
+left zero to two of them. Its second ECO round, slew stage, final database
+and full sign-off run were still to come; their figures, IR drop among
+them, belong to the next record.

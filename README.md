@@ -29,7 +29,9 @@ a second ECO round, then swaps the drivers of pins near the slew limit to
 SLVT cells without rerouting (`flow/lib/eco_slew.tcl`), and its supply grid
 keeps the M5 straps 1.4 um or more from the partitions' pin edges (commit
 `b017c01`). That flow (run r11) had not been run through sign-off at this
-commit, so `make` builds a top whose figures are not yet known.
+commit, so `make` builds a top whose figures are not yet known; its route
+stage ended with 2 router shorts at slice 3's edge and its first ECO round
+with none (runs/r10_top_edges.rst, section 4).
 
 Closed:
 
@@ -76,7 +78,11 @@ Open:
   landings inward and are removed). Every short lay at a slice's pin edge
   beside the supply grid's M5 straps, 0.76 and 0.83 um from the slices'
   edges; run r11 moves them to 1.4 um or more (`b017c01`), from the top's
-  floorplan on;
+  floorplan on. That did not remove the cause: r11's route stage still
+  left 2 shorts there, on the broadcast bus's nets as in every run, though
+  its first ECO round, routing every net again, left none. Next: finish
+  r11 (second round, slew stage, sign-off) and make the broadcast bus's
+  routes at the slices' pin edges hold in every full route;
 - flat timing across the hierarchy on the r9 finals, its port budgets
   counted from the top's own registers as in the top's sign-off (commit
   `07c00ca`): setup met in both modes (func +9.2 ps at SS), hold -2.7 ps at
