@@ -34,8 +34,10 @@ FLOW_GRT_HOOKS_tsm_top := flow/lib/partition_clocks.tcl flow/lib/macro_clocks.tc
   flow/tsm_top/route_layers.tcl
 
 # ... and routes in detail on its own layers after a global route that has
-# M8 in its range (route_layers.tcl)
+# M8 in its range (route_layers.tcl), with no guide on M5 or M6 inside a
+# partition (edge_guides.tcl, which route_layers.tcl reads)
 FLOW_ROUTE_HOOKS_tsm_top := flow/tsm_top/route_layers.tcl
+FLOW_ROUTE_SOURCES_tsm_top := flow/tsm_top/edge_guides.tcl
 
 # A second ECO round on the first round's routed database, for the levels
 # named here: it repairs on that database's extracted parasitics, where the
@@ -98,7 +100,8 @@ flow_cts_inputs       = flow/common.mk flow/$(1)/config.mk constraints/$(1).func
   $(FLOW_CTS_HOOKS_$(1))
 flow_grt_inputs       = flow/common.mk flow/$(1)/config.mk $(wildcard flow/$(1)/global_route.tcl) \
   $(FLOW_GRT_HOOKS_$(1))
-flow_route_inputs     = flow/common.mk flow/$(1)/config.mk $(FLOW_ROUTE_HOOKS_$(1))
+flow_route_inputs     = flow/common.mk flow/$(1)/config.mk $(FLOW_ROUTE_HOOKS_$(1)) \
+  $(FLOW_ROUTE_SOURCES_$(1))
 flow_final_inputs     = flow/common.mk flow/$(1)/config.mk $(FLOW_FINAL_INPUTS_$(1))
 flow_report_inputs    = constraints/$(1).func.sdc constraints/$(1).shift.sdc flow/lib/checks.tcl \
   flow/lib/report_placed.tcl flow/lib/save_image.tcl

@@ -5,6 +5,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# Layout runs on fixed thread counts, since the router's result depends on
+# them: 4 for each partition and 8 for the top, the counts of the merger's
+# and the top's recorded runs from r12 on. Sign-off takes the rest.
 threads=${SIGNOFF_THREADS:-7}
 log=build/signoff/all
 mkdir -p "$log"
@@ -29,9 +32,9 @@ step() {
 # ----------------------------------------------------------------------------
 
 # The partitions side by side, then their views, then the top
-step layout-partitions make -j2 final-tsm_slice final-tsm_merger NUM_CORES="$threads"
+step layout-partitions make -j2 final-tsm_slice final-tsm_merger NUM_CORES=4
 step views make views-tsm_slice views-tsm_merger NUM_CORES=4
-step layout-top make final-tsm_top NUM_CORES=$(( 2 * threads ))
+step layout-top make final-tsm_top NUM_CORES=8
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -76,10 +76,15 @@ if {[info commands ::route_layers_flow_global_route] eq ""} {
   }
 }
 
+# Before each detailed route, the guides of the nets still to be routed
+# leave the partitions' M5 and M6 obstructions (edge_guides.tcl)
+source [file join [file dirname [info script]] edge_guides.tcl]
+
 if {[info commands ::route_layers_flow_detailed_route] eq ""} {
   rename ::detailed_route ::route_layers_flow_detailed_route
   proc ::detailed_route {args} {
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    edge_guides_fix
     ::route_layers_flow_detailed_route {*}$args
   }
 }
