@@ -35,6 +35,8 @@ r8   f0f483e  tsm_top     ECO     -18.8     -28.9     +1.7    0         0    2,2
 r9   f0f483e  tsm_top     ECO     +34.1     0         +1.5    0         0    2,017       16,009
 r9   f0f483e  tsm_top     ECO 2   +6.5      0         +0.3    0         0    2,032       16,173
 r10  f0f483e  tsm_top     ECO 2   -         -         -       0         -    -           -
+r11  f0f483e  tsm_top     ECO 2   -         -         -       0         -    -           -
+r12  f0f483e  tsm_merger  ECO     +202.3    0         +5.5    0         0    4,500       31,939
 ===  =======  ==========  ======  ========  ========  ======  ========  ===  ==========  ======
 
 The RTL column gives the commit whose RTL the run used. From r3 on, timing
@@ -51,7 +53,8 @@ for paths inside the register block, and its r8 row for the reset's
 fanout again; its r9 rows, sign-off's after the first ECO round and after
 the second, whose one router short fails sign-off's routing check; its r10
 row, a second ECO round stopped in its cleanup with 2 router shorts, which
-reached no final database. The merger's RTL did
+reached no final database, and its r11 row the same with 3. The merger's
+r12 row is its ECO round built again with the ECO script of a2f07c9. The merger's RTL did
 not change between 3cf1904 and 198e475. Run r1 used a working copy that was
 not committed.
 
@@ -90,6 +93,10 @@ not committed.
   rounds kept router shorts at the slices' pin edges, beside the supply
   grid's M5 straps, and the run was stopped; what run r11, with the
   straps moved, had reached when the record was written.
+* r12_edge_guides.rst: the end of run r11 (3 router shorts in its second
+  ECO round); the global router's guides inside the partitions as the
+  cause, and their move before each detailed route; the merger's ECO round
+  built again and signed off; the top built again on it.
 
 The pictures of the placed levels are in pictures/ and short report excerpts
 in excerpts/. The pictures of the routed partitions are written by

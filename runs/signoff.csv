@@ -2,18 +2,18 @@ name,figure,value
 tsm_merger,bench_egress_packets_per_cycle,1
 tsm_merger,bench_workload_window_end_ns,4812.9
 tsm_merger,bench_workload_window_start_ns,1479.9
-tsm_merger,cell_area_um2,4502.99
+tsm_merger,cell_area_um2,4500.29
 tsm_merger,core_area_um2,9127.78
 tsm_merger,die_area_um2,9598.07
 tsm_merger,excepted_endpoints,0
 tsm_merger,exceptions,2
-tsm_merger,hold_slack_ns,0.007333
+tsm_merger,hold_slack_ns,0.005527
 tsm_merger,period_ns,1.111
-tsm_merger,power_mw,4.54837
-tsm_merger,setup_slack_ns,0.203458
+tsm_merger,power_mw,4.54527
+tsm_merger,setup_slack_ns,0.202324
 tsm_merger,synth_cells,23715
 tsm_merger,timed_endpoints,22058
-tsm_merger,wire_length_um,176026
+tsm_merger,wire_length_um,176023
 tsm_slice,bench_egress_packets_per_cycle,1
 tsm_slice,bench_workload_window_end_ns,4812.9
 tsm_slice,bench_workload_window_start_ns,1479.9
