@@ -59,6 +59,10 @@ flow_eco_routed = build/$(1)/$(if $(filter $(1),$(FLOW_ECO2_LEVELS)),eco2,eco).o
 # rerouting (eco_slew.tcl): every round's new routes had left the top a
 # pin or two over the limit (run r9)
 FLOW_SLEW_ECO_LEVELS := tsm_top
+# ... and split a net still over the limit with this many loads or more,
+# routing the changed nets again: run r12's ECO rounds left a clock net of
+# the top's register tree at 192 ps, which no swap could mend
+FLOW_SLEW_SPLIT_LOADS_tsm_top := 8
 flow_eco_result = $(if $(filter $(1),$(FLOW_SLEW_ECO_LEVELS)),build/$(1)/eco_slew.odb,$(call flow_eco_routed,$(1)))
 
 # The top keeps the partitions as black boxes in synthesis
@@ -224,12 +228,13 @@ eco-slew-$(1): build/$(1)/eco_slew.odb
 
 build/$(1)/hash/eco_slew: flow-force | $$(call flow_eco_routed,$(1))
 	$$(call flow_stamp,$$(call flow_eco_routed,$(1)) flow/lib/eco_slew.tcl constraints/$(1).func.sdc \
-	  flow/lib/layer_rc.tcl flow/common.mk flow/$(1)/config.mk)
+	  flow/lib/layer_rc.tcl flow/lib/drc_cleanup.tcl $$(call flow_grt_inputs,$(1)) $$(call flow_route_inputs,$(1)),\
+	  split=$$(FLOW_SLEW_SPLIT_LOADS_$(1)))
 
 build/$(1)/eco_slew.odb: build/$(1)/hash/eco_slew
 	$$(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_slew.tcl RUN_LOG_NAME_STEM=eco_slew \
 	  FLOW_ODB=$(CURDIR)/$$(call flow_eco_routed,$(1)) FLOW_SDC=$(CURDIR)/constraints/$(1).func.sdc \
-	  FLOW_ECO_ODB=$(CURDIR)/$$@
+	  FLOW_ECO_ODB=$(CURDIR)/$$@ $$(if $$(FLOW_SLEW_SPLIT_LOADS_$(1)),FLOW_SLEW_SPLIT_LOADS=$$(FLOW_SLEW_SPLIT_LOADS_$(1)))
 
 # Metal fill, the final database, netlist and parasitics, and the GDS, from
 # the database after the last ECO round

@@ -1,11 +1,11 @@
 # ----------------------------------------------------------------------------
-# eco_slew.tcl : last slew misses on the routed database, without rerouting
+# eco_slew.tcl : last slew misses on the routed database
 # ----------------------------------------------------------------------------
 
 # Every ECO round routes its nets again, and a route can come out slower
 # than the one that the round's repair saw: run r9's first round left two
 # pins over the slew limit (a 92 um net on M3), its second round one at
-# 120.7 ps. This stage changes no wire. It extracts the routed database,
+# 120.7 ps. This stage's swaps change no wire. It extracts the routed database,
 # and the driver of every pin whose slew lies within the margin of its limit
 # (FLOW_SLEW_SWAP_MARGIN percent, 10 by default) or over it takes the SLVT
 # cell of the same function and size, whose layout is the same: the stage
@@ -195,7 +195,152 @@ foreach entry [lsort -real -decreasing -index 1 [eco_slew_pins $limit $target]] 
 utl::info FLW 965 "eco slew: $swapped drivers swapped, [llength $kept] pins without a swap: $kept"
 utl::info FLW 966 "eco slew: worst hold slack [sta::format_time $hold_before 2] ps before, [sta::format_time [sta::worst_slack_cmd min] 2] ps after"
 
-puts "After the swaps, pins within the margin:"
+# A net still over the limit after the swaps, with FLOW_SLEW_SPLIT_LOADS
+# loads or more (unset: none), is split: a buffer of its driver's cell at
+# its loads' centre of gravity takes them over. In run r12 a clock net of
+# the top's register tree ran 85 um from its driver in the west channel to
+# 15 leaf buffers along the die's south edge, which the ECO rounds leave
+# alone as the flow's repair skips clock nets: 165 to 192 ps at SS, and 178
+# to 185 ps after its driver's swap. The fillers go and the new cell is
+# legalized. Routing only the changed nets again on the routed database
+# broke the connectivity of unchanged ones and crashed detailed routing in
+# this stage (run r12), as in the ECO rounds of runs r3 and r4, so every
+# signal net is then routed again as in an ECO round: a global route with
+# the level's wrapper, a repair of slew, setup and hold on it, a detailed
+# route and its cleanup. The fillers return and the block is extracted
+# again.
+proc eco_slew_signature {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [$inst getLocation] [[$inst getMaster] getName] $pins]
+}
+
+proc eco_slew_split {net index} {
+  set block [ord::get_db_block]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {$driver eq "" || [llength [$net getBTerms]]} { return "" }
+  set sx 0
+  set sy 0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    incr sx $x
+    incr sy $y
+  }
+  set master [[$driver getInst] getMaster]
+  set buffer [odb::dbInst_create $block $master eco_split_$index]
+  set inner [odb::dbNet_create $block eco_split_net_$index]
+  $inner setSigType [$net getSigType]
+  if {[$net getNonDefaultRule] ne "NULL"} { $inner setNonDefaultRule [$net getNonDefaultRule] }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  set input ""
+  set output ""
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} { set input $iterm }
+    if {[$iterm isOutputSignal]} { set output $iterm }
+  }
+  $input connect $net
+  $output connect $inner
+  set count [llength $loads]
+  $buffer setLocation [expr {$sx / $count - [$master getWidth] / 2}] [expr {$sy / $count - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+set split_loads 0
+if {[info exists ::env(FLOW_SLEW_SPLIT_LOADS)]} { set split_loads $::env(FLOW_SLEW_SPLIT_LOADS) }
+set split {}
+if {$split_loads > 0} {
+  set nets [dict create]
+  foreach entry [eco_slew_pins $limit $limit] {
+    lassign $entry name slew
+    set slash [string last / $name]
+    if {$slash < 0} continue
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {[$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {[llength [$net getITerms]] - 1 >= $split_loads} { dict set nets [$net getName] $net }
+  }
+  if {[dict size $nets]} {
+    if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && [file exists $::env(PRE_GLOBAL_ROUTE_TCL)]} {
+      source $::env(PRE_GLOBAL_ROUTE_TCL)
+    }
+    set places [dict create]
+    foreach inst [$block getInsts] { dict set places [$inst getName] [eco_slew_signature $inst] }
+    set route_args {-congestion_iterations 30 -verbose}
+    if {[info exists ::env(GLOBAL_ROUTE_ARGS)] && $::env(GLOBAL_ROUTE_ARGS) ne ""} {
+      set route_args $::env(GLOBAL_ROUTE_ARGS)
+    }
+    remove_fillers
+    set index 0
+    foreach net [dict values $nets] {
+      set buffer [eco_slew_split $net [incr index]]
+      if {$buffer eq ""} { utl::warn FLW 969 "eco slew: [$net getName] not split (no cell driver)"; continue }
+      lappend split [$net getName]
+      utl::info FLW 970 "eco slew: [$net getName] split, [$buffer getName] ([[$buffer getMaster] getName]) at its loads"
+    }
+    detailed_placement
+    set moved 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $places $name] || [dict get $places $name] ne [eco_slew_signature $inst]} { incr moved }
+    }
+    set rerouted 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      incr rerouted
+    }
+    utl::info FLW 971 "eco slew: [llength $split] nets split, $moved cells new, moved or rewired, $rerouted nets to route again"
+    global_route {*}$route_args
+    # The repair as in the ECO rounds (eco_repair.tcl): setup from the free
+    # test inputs is false at the functional period
+    set_false_path -setup -from [get_ports {scan_en test_mode}]
+    set_dont_use $::env(DONT_USE_CELLS)
+    estimate_parasitics -global_routing
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    repair_timing -setup -setup_margin 20
+    if {[info exists ::env(FLOW_ECO_HOLD)] && $::env(FLOW_ECO_HOLD)} {
+      if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)} message]} {
+        utl::warn FLW 932 "eco slew: hold repair stopped: $message"
+      }
+    }
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/eco_slew_drc.rpt
+    source [file join $::env(FLOW_LIB_DIR) drc_cleanup.tcl]
+    drc_cleanup $::env(REPORTS_DIR)/eco_slew_drc.rpt 3
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set ::env(FLOW_SPEF) $::env(RESULTS_DIR)/eco_slew_after.spef
+    write_spef $::env(FLOW_SPEF)
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $::env(FLOW_SPEF)
+    }
+    utl::info FLW 966 "eco slew: worst hold slack [sta::format_time [sta::worst_slack_cmd min] 2] ps after the splits"
+  }
+}
+
+puts "After the swaps[expr {[llength $split] ? " and splits" : ""}], pins within the margin:"
 set left 0
 foreach entry [eco_slew_pins $limit $target] {
   lassign $entry name slew
