@@ -227,12 +227,16 @@ build/$(1)/eco2.odb: build/$(1)/hash/eco2
 eco-slew-$(1): build/$(1)/eco_slew.odb
 
 build/$(1)/hash/eco_slew: flow-force | $$(call flow_eco_routed,$(1))
-	$$(call flow_stamp,$$(call flow_eco_routed,$(1)) flow/lib/eco_slew.tcl constraints/$(1).func.sdc \
+	$$(call flow_stamp,$$(call flow_eco_routed,$(1)) flow/lib/eco_slew.tcl flow/lib/extract.tcl constraints/$(1).func.sdc \
 	  flow/lib/layer_rc.tcl flow/lib/drc_cleanup.tcl $$(call flow_grt_inputs,$(1)) $$(call flow_route_inputs,$(1)),\
 	  split=$$(FLOW_SLEW_SPLIT_LOADS_$(1)))
 
 build/$(1)/eco_slew.odb: build/$(1)/hash/eco_slew
+	$$(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/extract.tcl RUN_LOG_NAME_STEM=eco_slew_extract \
+	  FLOW_ODB=$(CURDIR)/$$(call flow_eco_routed,$(1)) \
+	  FLOW_SPEF=$(CURDIR)/$$(call flow_results,$(1))/eco_slew_before.spef
 	$$(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_slew.tcl RUN_LOG_NAME_STEM=eco_slew \
+	  FLOW_SPEF=$(CURDIR)/$$(call flow_results,$(1))/eco_slew_before.spef \
 	  FLOW_ODB=$(CURDIR)/$$(call flow_eco_routed,$(1)) FLOW_SDC=$(CURDIR)/constraints/$(1).func.sdc \
 	  FLOW_ECO_ODB=$(CURDIR)/$$@ $$(if $$(FLOW_SLEW_SPLIT_LOADS_$(1)),FLOW_SLEW_SPLIT_LOADS=$$(FLOW_SLEW_SPLIT_LOADS_$(1)))
 

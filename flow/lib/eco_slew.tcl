@@ -5,7 +5,8 @@
 # Every ECO round routes its nets again, and a route can come out slower
 # than the one that the round's repair saw: run r9's first round left two
 # pins over the slew limit (a 92 um net on M3), its second round one at
-# 120.7 ps. This stage's swaps change no wire. It extracts the routed database,
+# 120.7 ps. This stage's swaps change no wire. It reads the routed
+# database's parasitics (extracted by extract.tcl, in a process of its own),
 # and the driver of every pin whose slew lies within the margin of its limit
 # (FLOW_SLEW_SWAP_MARGIN percent, 10 by default) or over it takes the SLVT
 # cell of the same function and size, whose layout is the same: the stage
@@ -29,14 +30,11 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 source $::env(FLOW_LIB_DIR)/layer_rc.tcl
 
-# Parasitics of the routed wires: a given SPEF, or extracted here. These
-# lines repeat eco_repair.tcl's; they move to one file at that script's next
-# change, since a change to it reruns every partition's ECO round.
+# Parasitics of the routed wires, extracted in a process of their own
+# (extract.tcl), since extraction here would drop the router's patches from
+# the database that this stage writes
 if {![info exists ::env(FLOW_SPEF)] || $::env(FLOW_SPEF) eq ""} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set ::env(FLOW_SPEF) $::env(RESULTS_DIR)/eco_slew_before.spef
-  write_spef $::env(FLOW_SPEF)
+  utl::error FLW 972 "eco slew: no SPEF of the routed database given (FLOW_SPEF)"
 }
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(FLOW_SPEF)
@@ -330,6 +328,10 @@ if {$split_loads > 0} {
     filler_placement $::env(FILL_CELLS)
     global_connect
     check_placement -verbose
+    # The database is written before the extraction, which drops the
+    # router's patches
+    orfs_write_db $::env(FLOW_ECO_ODB)
+    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     set ::env(FLOW_SPEF) $::env(RESULTS_DIR)/eco_slew_after.spef
     write_spef $::env(FLOW_SPEF)
@@ -348,4 +350,4 @@ foreach entry [eco_slew_pins $limit $target] {
   if {$slew > $limit} { incr left }
 }
 if {$left} { utl::warn FLW 967 "eco slew: $left pins still over their slew limit" }
-orfs_write_db $::env(FLOW_ECO_ODB)
+if {![llength $split]} { orfs_write_db $::env(FLOW_ECO_ODB) }
