@@ -93,4 +93,83 @@ chains flushed.
 =========
 
 The top was built again from its floorplan on the new merger views, with
-the flow of commit 3c4cf9e, on 8 threads.
+the flow of commit 3c4cf9e (8 threads) through its second ECO round, and
+its slew stage with that of 8a23a1d. From the stage logs:
+
+* Global route without overflow, 14.94% use (M7 5.39%).
+* Route stage: the guides of 238 nets moved (462 gcells removed, 3,475
+  added); detailed routing ended with 0 violations after 7 iterations
+  (1,149 s).
+* First ECO round: 1 output port buffered; 203 buffers in 188 nets and
+  148 hold buffers on the routed extraction; 4,131 cells new, moved,
+  resized or rewired, 17,578 nets routed again; on the new global routes
+  (no overflow) 138 buffers in 83 nets, 7 more and 35 hold buffers; the
+  guides of 396 nets moved; 0 violations, no cleanup.
+* Second ECO round: 99 buffers in 88 nets and 25 hold buffers; 343 cells
+  changed, 17,882 nets routed again; 49 buffers in 34 nets and 12 hold
+  buffers on the new global routes; the guides of 385 nets moved; 0
+  violations, no cleanup.
+
+So the route stage and both ECO rounds ended clean for the first time
+since run r8, where r9 to r11 had each left one to three shorts at the
+partitions' pin edges.
+
+The slew stage found 15 pins over the 120 ps limit, all inputs of leaf
+buffers on one clock net of the register tree,
+``clknet_3_3_0_clkbuf_side_west_trace_clk_net``: its driver stands in the
+channel between slice 0 and the merger at y 95 um, its 15 leaf buffers
+along the die's south edge at y 3 to 12 um and x 184 to 223 um (165 to
+192 ps). In run r11's clock-tree database the same driver fed a single
+buffer that the tree's repair had put half way; in r12 it did not. The ECO
+rounds' repair skips clock nets. Six drivers were swapped to SLVT cells,
+which left the clock pins at 165 to 185 ps.
+
+The stage then got the split of commit 8a23a1d (``FLOW_SLEW_SPLIT_LOADS``
+8). Its first form routed only the changed nets again on the routed
+database: detailed routing reported connectivity breaks on unchanged nets
+and crashed (exit 139), as the ECO rounds of r3 and r4 had with partial
+reroutes. Its second form routes every net again: ``eco_split_1``
+(BUFx8_ASAP7_75t_SL) at the loads' centre, 17 cells new, moved or rewired,
+17,944 nets routed again; on the global routes (no overflow) 16 buffers in
+15 nets, 6 setup buffers, 3 cells to another threshold voltage and 10 hold
+buffers; the guides of 383 nets moved. Detailed routing ended with 2
+violations on one net, ``bcast_time[10]``: an M6 line end 29 nm outside
+slice 3's west edge at y 104.45 um, too close to the slice's obstruction
+(metal spacing and end of line), which three cleanup rounds did not clear.
+After it, no pin lay within 10% of the slew limit, and the worst hold
+slack was +7.82 ps (+1.07 ps before the split).
+
+Own checks on the final database (``make check-targets-tsm_top
+measure-b0-tsm_top scan-flush-tsm_top``): SLVT 11.3% of cells, hold
+buffers 3.90% of cell area, widest channel 11.90 um, 36 nets over 90 ps at
+SS and 16 hold endpoints under 10 ps at FF (allowance 822 each), eight
+chains flushed; all pass.
+
+6 Sign-off of the top
+=====================
+
+``signoff run signoff/tsm_top.toml -j 14 --record`` on r12's final database
+(slew stage of 8a23a1d), with no pending row
+(excerpts/r12_tsm_top_signoff.txt): **SIGNOFF FAIL**, 26 checks passed;
+routing, DRC and LVS failed.
+
+* Passed: electrical (slew met everywhere, 13 of 13 items), slack (setup
+  +25.3 ps at SS, hold +7.0 ps at FF), clocks (port skew of trace_clk 35.1
+  ps at SS, 22.5 ps at TT, 21.4 ps at FF against 55.55 ps), IR drop
+  (1.64% VDD, 1.87% VSS against 2.0%), macros, levels, bench, gatesim,
+  equivalence, mutants and the rest.
+* Routing: "no wire has a patch", with 13,456 minimum-area misses on M2
+  and more on M3 to M6 and 1,578 corner spacings on M2 to M7. The slew
+  stage extracted parasitics in its own process, which drops the router's
+  patches from the database, and then wrote that database; DRC's 10,661 V1
+  enclosures by M2 and its corner spacings are the same cause.
+* LVS and DRC: 3 wires, vias or pins of the database missing from the GDS,
+  all on M2, at (56.994, 5.517), (224.574, 8.523) and (190.374, 205.857) um;
+  the cause was not read.
+
+These misses are in signoff/pending with their figures. Commit 6b68f03
+extracts the stage's parasitics in a run of its own (``extract.tcl``) and
+writes the split path's database before its closing extraction; the slew
+stage was running again with it when this record was written. The flat
+timing run, which was to read r12's finals, started that rebuild of the
+stage through make's dependencies and had not run on r12's finals.

@@ -32,16 +32,16 @@ tsm_slice,wire_length_um,312575
 tsm_top,bench_egress_packets_per_cycle,1
 tsm_top,bench_workload_window_end_ns,4812.9
 tsm_top,bench_workload_window_start_ns,1479.9
-tsm_top,cell_area_um2,2017.07
+tsm_top,cell_area_um2,2053.08
 tsm_top,core_area_um2,100538
 tsm_top,die_area_um2,101995
 tsm_top,excepted_endpoints,348
 tsm_top,exceptions,13
-tsm_top,hold_slack_ns,0.001476
+tsm_top,hold_slack_ns,0.007033
 tsm_top,max_delays_ns,1.111
 tsm_top,period_ns,1.111
-tsm_top,power_mw,145.113
-tsm_top,setup_slack_ns,0.034109
+tsm_top,power_mw,145.104
+tsm_top,setup_slack_ns,0.02532
 tsm_top,synth_cells,8129
 tsm_top,timed_endpoints,10116
-tsm_top,wire_length_um,322486
+tsm_top,wire_length_um,322644
