@@ -10,34 +10,35 @@ SS corner with 5% derate and 33 ps setup uncertainty. Placed figures use ideal
 clocks and estimated parasitics. A dash means that the run did not reach the
 stage that gives the figure.
 
-===  =======  ==========  ======  ========  ========  ======  ========  ===  ==========  ======
-Run  RTL      Level       Stage   WNS (ps)  TNS (ps)  Hold    Overflow  DRC  Area (um2)  Cells
-===  =======  ==========  ======  ========  ========  ======  ========  ===  ==========  ======
-r1   working  tsm_slice   placed  -16.6     -107.0    -       -         -    7,139       56,546
-r1   working  tsm_merger  placed  +100.3    0         -       -         -    3,921       25,961
-r1   working  tsm_top     placed  +66.4     0         -       -         -    1,491       12,030
-r2   198e475  tsm_slice   placed  +16.7     0         -       -         -    6,751       51,683
-r2   3cf1904  tsm_merger  placed  +223.1    0         -       -         -    3,918       25,926
-r2   198e475  tsm_top     placed  +1.4      0         -       -         -    1,497       11,992
-r3   60633da  tsm_slice   routed  -22.2     -141.5    +3.7    0         0    7,505       60,042
-r3   60633da  tsm_merger  routed  +219.1    0         +5.9    0         0    4,536       32,315
-r3   60633da  tsm_merger  ECO     +219.7    0         +6.1    0         0    4,536       32,319
-r3   60633da  tsm_top     global  -         -         -       58        -    -           -
-r3   60633da  tsm_top     routed  -205.8    -5,209    -165.9  0         -    1,636       13,565
-r4   f0f483e  tsm_slice   ECO     -22.1     -178.0    +4.9    0         0    7,440       59,324
-r4   f0f483e  tsm_slice   ECO 2   +6.6      0         +2.9    0         0    7,441       59,334
-r4   f0f483e  tsm_merger  ECO     +203.5    0         +7.3    0         0    4,503       31,937
-r5   f0f483e  tsm_top     global  +0.3      0         -       0         -    2,072       16,701
-r5   f0f483e  tsm_top     ECO     -2.5      -2.5      -5.6    0         56   2,264       18,886
-r6   f0f483e  tsm_top     ECO     -13.2     -13.2     +1.2    0         0    2,121       17,257
-r7   f0f483e  tsm_top     ECO     -25.9     -328.7    +4.2    0         0    2,212       18,470
-r8   f0f483e  tsm_top     ECO     -18.8     -28.9     +1.7    0         0    2,257       18,885
-r9   f0f483e  tsm_top     ECO     +34.1     0         +1.5    0         0    2,017       16,009
-r9   f0f483e  tsm_top     ECO 2   +6.5      0         +0.3    0         0    2,032       16,173
-r10  f0f483e  tsm_top     ECO 2   -         -         -       0         -    -           -
-r11  f0f483e  tsm_top     ECO 2   -         -         -       0         -    -           -
-r12  f0f483e  tsm_merger  ECO     +202.3    0         +5.5    0         0    4,500       31,939
-===  =======  ==========  ======  ========  ========  ======  ========  ===  ==========  ======
+===  =======  ==========  ======  ========  ========  ======  ========  ======  ==========  ======
+Run  RTL      Level       Stage   WNS (ps)  TNS (ps)  Hold    Overflow  DRC     Area (um2)  Cells
+===  =======  ==========  ======  ========  ========  ======  ========  ======  ==========  ======
+r1   working  tsm_slice   placed  -16.6     -107.0    -       -         -       7,139       56,546
+r1   working  tsm_merger  placed  +100.3    0         -       -         -       3,921       25,961
+r1   working  tsm_top     placed  +66.4     0         -       -         -       1,491       12,030
+r2   198e475  tsm_slice   placed  +16.7     0         -       -         -       6,751       51,683
+r2   3cf1904  tsm_merger  placed  +223.1    0         -       -         -       3,918       25,926
+r2   198e475  tsm_top     placed  +1.4      0         -       -         -       1,497       11,992
+r3   60633da  tsm_slice   routed  -22.2     -141.5    +3.7    0         0       7,505       60,042
+r3   60633da  tsm_merger  routed  +219.1    0         +5.9    0         0       4,536       32,315
+r3   60633da  tsm_merger  ECO     +219.7    0         +6.1    0         0       4,536       32,319
+r3   60633da  tsm_top     global  -         -         -       58        -       -           -
+r3   60633da  tsm_top     routed  -205.8    -5,209    -165.9  0         -       1,636       13,565
+r4   f0f483e  tsm_slice   ECO     -22.1     -178.0    +4.9    0         0       7,440       59,324
+r4   f0f483e  tsm_slice   ECO 2   +6.6      0         +2.9    0         0       7,441       59,334
+r4   f0f483e  tsm_merger  ECO     +203.5    0         +7.3    0         0       4,503       31,937
+r5   f0f483e  tsm_top     global  +0.3      0         -       0         -       2,072       16,701
+r5   f0f483e  tsm_top     ECO     -2.5      -2.5      -5.6    0         56      2,264       18,886
+r6   f0f483e  tsm_top     ECO     -13.2     -13.2     +1.2    0         0       2,121       17,257
+r7   f0f483e  tsm_top     ECO     -25.9     -328.7    +4.2    0         0       2,212       18,470
+r8   f0f483e  tsm_top     ECO     -18.8     -28.9     +1.7    0         0       2,257       18,885
+r9   f0f483e  tsm_top     ECO     +34.1     0         +1.5    0         0       2,017       16,009
+r9   f0f483e  tsm_top     ECO 2   +6.5      0         +0.3    0         0       2,032       16,173
+r10  f0f483e  tsm_top     ECO 2   -         -         -       0         -       -           -
+r11  f0f483e  tsm_top     ECO 2   -         -         -       0         -       -           -
+r12  f0f483e  tsm_merger  ECO     +202.3    0         +5.5    0         0       4,500       31,939
+r12  f0f483e  tsm_top     slew    +25.3     0         +7.0    0         11,667  2,053       16,456
+===  =======  ==========  ======  ========  ========  ======  ========  ======  ==========  ======
 
 The RTL column gives the commit whose RTL the run used. From r3 on, timing
 and hold are sign-off's, on extracted parasitics at SS and FF, and the DRC
@@ -54,7 +55,10 @@ fanout again; its r9 rows, sign-off's after the first ECO round and after
 the second, whose one router short fails sign-off's routing check; its r10
 row, a second ECO round stopped in its cleanup with 2 router shorts, which
 reached no final database, and its r11 row the same with 3. The merger's
-r12 row is its ECO round built again with the ECO script of a2f07c9. The merger's RTL did
+r12 row is its ECO round built again with the ECO script of a2f07c9; the
+top's r12 row is sign-off's on the database of its slew stage (commit
+8a23a1d), whose DRC errors (in 207 of 1,035 windows) come from the router
+patches that the stage lost. The merger's RTL did
 not change between 3cf1904 and 198e475. Run r1 used a working copy that was
 not committed.
 

@@ -20,12 +20,13 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 The design is **not signed off**. The RTL is frozen at commit `60633da` with
 one change after freeze (`f0f483e`, with its reason); a later RTL change needs
 a reason from a report, a review or a failing test. The slice's figures
-below come from run r4 and the merger's from run r12 ([runs/](runs/README.rst));
-the top's from run r9, built on the partitions' r4 views with the flow of
-commit `49e3ffb` through its first ECO round. Run r12 (runs/r12_edge_guides.rst)
-built the merger's ECO round again and the top again from its floorplan on
-the new merger views, with the flow of this commit; its top had not passed
-sign-off when this file was written (see Open).
+below come from run r4, the merger's and the top's from run r12
+([runs/](runs/README.rst), runs/r12_edge_guides.rst): r12 built the merger's
+ECO round again and the top from its floorplan on the new merger views,
+with the flow of commit `3c4cf9e` and the slew stage of `8a23a1d`. Its top
+fails sign-off on routing, DRC and LVS (see Open). The slew stage of
+commit `6b68f03` and later differs from the one that r12's figures come
+from.
 
 Closed:
 
