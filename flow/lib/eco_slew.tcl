@@ -259,6 +259,49 @@ proc eco_slew_split {net index} {
   return $buffer
 }
 
+# Nets that the cleanup round left with violations are routed once more in
+# guides widened by a gcell on every side, clipped to the die: in run r12
+# three cleanup rounds routed bcast_time[10] the same way each time,
+# with an M6 line end 29 nm outside slice 3's west edge, in the gcell column
+# beside it that the top's guide move (edge_guides.tcl) had given it
+proc eco_slew_wide_cleanup {report} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set names [drc_cleanup_nets $report]
+  global_route -start_incremental
+  set nets {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { utl::error FLW 973 "eco slew: no net $name in the database" }
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    lappend nets $net
+  }
+  global_route -end_incremental
+  foreach net $nets {
+    set guides [$net getGuides]
+    set gcell [tcl::mathfunc::min {*}[lmap guide $guides {
+      set box [$guide getBox]
+      expr {min([$box dx], [$box dy])}
+    }]]
+    foreach guide $guides {
+      set box [$guide getBox]
+      set wide [odb::new_Rect [expr {max([$die xMin], [$box xMin] - $gcell)}] \
+        [expr {max([$die yMin], [$box yMin] - $gcell)}] [expr {min([$die xMax], [$box xMax] + $gcell)}] \
+        [expr {min([$die yMax], [$box yMax] + $gcell)}]]
+      set new [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] $wide 0]
+      $new setIsConnectedToTerm [$guide isConnectedToTerm]
+      odb::dbGuide_destroy $guide
+    }
+  }
+  utl::info FLW 974 "eco slew: [llength $nets] nets routed again in widened guides: [lrange $names 0 9]"
+  detailed_route -droute_end_iter 64 -verbose 1 -output_drc $report
+  set left [llength [drc_cleanup_nets $report]]
+  if {$left} { utl::warn FLW 975 "eco slew: $left nets still with violations in widened guides" }
+  return $left
+}
+
 set split_loads 0
 if {[info exists ::env(FLOW_SLEW_SPLIT_LOADS)]} { set split_loads $::env(FLOW_SLEW_SPLIT_LOADS) }
 set split {}
@@ -324,7 +367,8 @@ if {$split_loads > 0} {
     global_route -end_incremental
     detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/eco_slew_drc.rpt
     source [file join $::env(FLOW_LIB_DIR) drc_cleanup.tcl]
-    drc_cleanup $::env(REPORTS_DIR)/eco_slew_drc.rpt 3
+    set report $::env(REPORTS_DIR)/eco_slew_drc.rpt
+    if {[drc_cleanup $report 1]} { eco_slew_wide_cleanup $report }
     filler_placement $::env(FILL_CELLS)
     global_connect
     check_placement -verbose
