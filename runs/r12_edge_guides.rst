@@ -173,3 +173,38 @@ writes the split path's database before its closing extraction; the slew
 stage was running again with it when this record was written. The flat
 timing run, which was to read r12's finals, started that rebuild of the
 stage through make's dependencies and had not run on r12's finals.
+
+7 The slew stage again
+======================
+
+The slew stage ran again on r12's second-round database with the flow of
+commit 83c08ca (parasitics extracted in a run of their own, 6b68f03; one
+cleanup round, then a reroute of the nets still listed in guides widened
+by a gcell). From its log: the same 6 swaps and split as before, 17,944
+nets routed again, 16 buffers in 15 nets, 6 setup buffers, 3 cells to
+another threshold voltage and 10 hold buffers on the global routes; the
+detailed route, its cleanup round and the reroute in widened guides each
+left ``bcast_time[10]`` with the same M6 metal spacing and end of line at
+(266.731-266.760, 104.448-104.480) um, beside slice 3's west edge. The
+reroute in widened guides did not reach ``edge_guides.tcl``'s move, which
+kept the net ("guides off the gcell grid": it takes the gcell from the
+smallest guide side, three gcells once widened). No pin within 10% of the
+slew limit; worst hold +7.82 ps.
+
+That the line end stays at the same place in every reroute points to the
+access to the net's pin itself: a via stack at the pin's own edge whose M6
+enclosure comes within the spacing of the slice's M6 obstruction. Next: a
+detailed-route obstruction on M5 and M6 a spacing wide along the
+partitions' pin edges, so that pin access turns up outside it.
+
+The flat run (``make flat-timing``, excerpts/r12_flat_timing.txt) on these
+finals, with the merger's of r12 and the slice's of r4, passed in both
+modes: func setup +9.1 ps at SS, hold +1.6 ps at FF; shift setup +742.5 ps,
+hold +1.6 ps.
+
+A full sign-off run on this final database (``signoff run
+signoff/tsm_top.toml -j 14 --record``, with signoff/pending emptied, since
+a first run with r12's rows had ended its routing check with "nothing
+fails under the pending row tsm_top:routing:rules/*: remove the row") was
+running when this record was written: its first 25 checks, routing among
+them, had passed.

@@ -76,14 +76,15 @@ Open:
   DRC and LVS fail, since the slew stage extracted parasitics in its own
   process, which drops the router's patches, and then wrote the database
   (13,456 M2 minimum-area misses and more), with 3 M2 shapes of the
-  database missing from the GDS besides (signoff/pending). Commit
-  `6b68f03` extracts in a run of its own; the stage was running again with
-  it at this commit;
-- flat timing across the hierarchy, last on the r9 finals: setup met in both
-  modes (func +9.2 ps at SS), hold -2.7 ps at FF at two slice inputs from
-  the top's registers (the slice view's scalar hold constraint is about
-  5 ps short of the flat check); +0.3 ps on r9's second-round finals; not
-  yet run on r12's;
+  database missing from the GDS besides. The slew stage of `83c08ca`
+  (extraction in a run of its own, `6b68f03`) ran again on r12's
+  second-round database: the same split and figures, `bcast_time[10]`'s
+  line end unchanged, and sign-off's routing check passes on its final
+  database; the full run on it was still going at this commit (section 7
+  of the r12 record);
+- flat timing across the hierarchy on r12's finals (the top's slew stage of
+  `83c08ca`) passes in both modes: func setup +9.1 ps at SS, hold +1.6 ps
+  at FF (thin; on r9's first-round finals it was -2.7 ps);
 - on r12's top, the own checks pass: SLVT 11.3% of cells, hold buffers
   3.90% of cell area, widest channel 11.90 um, scan flush of eight chains,
   B0 measure (36 nets over 90 ps, 16 hold endpoints under 10 ps, allowance
