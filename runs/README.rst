@@ -38,6 +38,7 @@ r10  f0f483e  tsm_top     ECO 2   -         -         -       0         -       
 r11  f0f483e  tsm_top     ECO 2   -         -         -       0         -       -           -
 r12  f0f483e  tsm_merger  ECO     +202.3    0         +5.5    0         0       4,500       31,939
 r12  f0f483e  tsm_top     slew    +25.3     0         +7.0    0         11,667  2,053       16,456
+r12  f0f483e  tsm_top     slew 2  +25.4     0         +7.0    0         0       2,053       16,456
 ===  =======  ==========  ======  ========  ========  ======  ========  ======  ==========  ======
 
 The RTL column gives the commit whose RTL the run used. From r3 on, timing
@@ -58,7 +59,8 @@ reached no final database, and its r11 row the same with 3. The merger's
 r12 row is its ECO round built again with the ECO script of a2f07c9; the
 top's r12 row is sign-off's on the database of its slew stage (commit
 8a23a1d), whose DRC errors (in 207 of 1,035 windows) come from the router
-patches that the stage lost. The merger's RTL did
+patches that the stage lost; its "slew 2" row, sign-off's on the stage run
+again with the flow of 83c08ca (SIGNOFF PASS). The merger's RTL did
 not change between 3cf1904 and 198e475. Run r1 used a working copy that was
 not committed.
 
@@ -100,7 +102,8 @@ not committed.
 * r12_edge_guides.rst: the end of run r11 (3 router shorts in its second
   ECO round); the global router's guides inside the partitions as the
   cause, and their move before each detailed route; the merger's ECO round
-  built again and signed off; the top built again on it.
+  built again and signed off; the top built again on it and signed off
+  after its slew stage ran again with its own extraction.
 
 The pictures of the placed levels are in pictures/ and short report excerpts
 in excerpts/. The pictures of the routed partitions are written by

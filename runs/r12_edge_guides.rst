@@ -205,6 +205,7 @@ hold +1.6 ps.
 A full sign-off run on this final database (``signoff run
 signoff/tsm_top.toml -j 14 --record``, with signoff/pending emptied, since
 a first run with r12's rows had ended its routing check with "nothing
-fails under the pending row tsm_top:routing:rules/*: remove the row") was
-running when this record was written: its first 25 checks, routing among
-them, had passed.
+fails under the pending row tsm_top:routing:rules/*: remove the row";
+excerpts/r12_slew2_tsm_top_signoff.txt): **SIGNOFF PASS**, every check
+passed or not applicable. Setup +25.3 ps at SS and hold +7.0 ps at FF were
+as in section 6; routing, DRC and LVS pass with the router's patches kept.

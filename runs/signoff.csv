@@ -41,7 +41,7 @@ tsm_top,hold_slack_ns,0.007033
 tsm_top,max_delays_ns,1.111
 tsm_top,period_ns,1.111
 tsm_top,power_mw,145.104
-tsm_top,setup_slack_ns,0.02532
+tsm_top,setup_slack_ns,0.025359
 tsm_top,synth_cells,8129
 tsm_top,timed_endpoints,10116
-tsm_top,wire_length_um,322644
+tsm_top,wire_length_um,322646

@@ -17,16 +17,15 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit `60633da` with
-one change after freeze (`f0f483e`, with its reason); a later RTL change needs
-a reason from a report, a review or a failing test. The slice's figures
-below come from run r4, the merger's and the top's from run r12
-([runs/](runs/README.rst), runs/r12_edge_guides.rst): r12 built the merger's
-ECO round again and the top from its floorplan on the new merger views,
-with the flow of commit `3c4cf9e` and the slew stage of `8a23a1d`. Its top
-fails sign-off on routing, DRC and LVS (see Open). The slew stage of
-commit `6b68f03` and later differs from the one that r12's figures come
-from.
+Every level has passed the full `signoff run` (SIGNOFF PASS): the slice in
+run r4, the merger and the top in run r12 ([runs/](runs/README.rst),
+runs/r12_edge_guides.rst). The RTL is frozen at commit `60633da` with one
+change after freeze (`f0f483e`, with its reason); a later RTL change needs a
+reason from a report, a review or a failing test. Run r12 built the
+merger's ECO round again and the top from its floorplan on the new merger
+views, with the flow of commit `3c4cf9e` through the top's second ECO round
+and its slew stage of `83c08ca`. `make signoff` has not yet been run end to
+end (see Open).
 
 Closed:
 
@@ -42,6 +41,13 @@ Closed:
 - `tsm_merger`: **SIGNOFF PASS** in the full `signoff run` (run r12, its ECO
   round built with the ECO script of `a2f07c9`: 26 checks passed; setup
   +202.3 ps at SS, hold +5.5 ps at FF, IR drop 0.14%, 49.9% of its rows);
+- `tsm_top`: **SIGNOFF PASS** in the full `signoff run` (run r12, slew
+  stage of `83c08ca`: 29 checks passed; setup +25.4 ps at SS, hold +7.0 ps
+  at FF, port skew of trace_clk 35.1 ps at SS and 21.4 ps at FF, IR drop
+  1.87%, slew met everywhere, routing, DRC and LVS clean). The top's route
+  guides move out of the partitions' M5 and M6 obstructions before each
+  detailed route (`flow/tsm_top/edge_guides.tcl`), and its slew stage splits
+  a net that no swap mends and routes again (`flow/lib/eco_slew.tcl`);
 - `tsm_slice`: **SIGNOFF PASS** in the full `signoff run` on the outline at
   freeze after its second ECO round (run r4: 27 checks passed; setup +6.6 ps
   at SS, hold +2.9 ps at FF, 52.4% of its rows), with the ECO script of
@@ -55,37 +61,21 @@ Closed:
 - `make signoff`, which builds every level (4 threads for each partition, 8
   for the top), runs the command on each (recording its figures in
   `runs/signoff.csv`) and those checks (not yet run end to end);
-- the top's route guides: before each detailed route, guides on M5 and M6
-  inside a partition's obstruction move outwards (`flow/tsm_top/edge_guides.tcl`).
-  In run r12 the route stage and both ECO rounds ended with 0 violations,
-  where every run from r9 to r11 had left one to three shorts at the
-  partitions' pin edges.
 
 Open:
 
-- `tsm_top`: run r12's second ECO round left a clock net of the register
-  tree at 192 ps (15 leaf buffers 85 um from their driver), which the ECO
-  rounds' repair skips. The slew stage now splits such a net and routes
-  every net again (`flow/lib/eco_slew.tcl`, `FLOW_SLEW_SPLIT_LOADS`); in
-  r12 that reroute left one net, `bcast_time[10]`, with an M6 spacing and
-  end-of-line violation 29 nm outside slice 3's west edge, which three
-  cleanup rounds did not clear. The full `signoff run` on that final
-  database ends in SIGNOFF FAIL with 26 checks passed: electrical (slew met
-  everywhere), slack (setup +25.3 ps at SS, hold +7.0 ps at FF), clocks
-  (port skew 35.1 ps at SS), IR drop (1.87%) and the rest pass; routing,
-  DRC and LVS fail, since the slew stage extracted parasitics in its own
-  process, which drops the router's patches, and then wrote the database
-  (13,456 M2 minimum-area misses and more), with 3 M2 shapes of the
-  database missing from the GDS besides. The slew stage of `83c08ca`
-  (extraction in a run of its own, `6b68f03`) ran again on r12's
-  second-round database: the same split and figures, `bcast_time[10]`'s
-  line end unchanged, and sign-off's routing check passes on its final
-  database; the full run on it was still going at this commit (section 7
-  of the r12 record);
+- `tsm_top` (signed off, see Closed): the detailed router's own report
+  keeps one marker: the slew stage's reroute of every net left
+  `bcast_time[10]` with an M6 metal-spacing and end-of-line marker 29 nm
+  outside slice 3's west edge, against the slice's abstract obstruction.
+  The sign-off's routing, DRC (on the merged GDS) and LVS checks pass. Next:
+  a detailed-route obstruction on M5 and M6 a spacing wide along the
+  partitions' pin edges;
 - flat timing across the hierarchy on r12's finals (the top's slew stage of
   `83c08ca`) passes in both modes: func setup +9.1 ps at SS, hold +1.6 ps
   at FF (thin; on r9's first-round finals it was -2.7 ps);
-- on r12's top, the own checks pass: SLVT 11.3% of cells, hold buffers
+- on r12's top (its final after the slew stage of `8a23a1d`, not yet run
+  again on that of `83c08ca`), the own checks pass: SLVT 11.3% of cells, hold buffers
   3.90% of cell area, widest channel 11.90 um, scan flush of eight chains,
   B0 measure (36 nets over 90 ps, 16 hold endpoints under 10 ps, allowance
   822);
@@ -98,12 +88,11 @@ Open:
 
 The targets are the specification's. Figures are from the sign-off runs and
 the project's checks: the slice's of run r4, the merger's and the top's of
-run r12 (the top's full sign-off run, with the slew stage of `8a23a1d`:
-routing, DRC and LVS failed, see Status).
+run r12 (the top's after its slew stage of `83c08ca`).
 
 | target | specification | slice | merger | top |
 |---|---|---|---|---|
-| trace clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns | WNS +6.6 ps | WNS +202.3 ps | WNS +25.3 ps |
+| trace clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns | WNS +6.6 ps | WNS +202.3 ps | WNS +25.4 ps |
 | hold at FF | 5 ps uncertainty | +2.9 ps | +5.5 ps | +7.0 ps |
 | data-net transition | 120 ps | met | met | met |
 | registers on port paths | within 5% of the period (55.55 ps) of the mean | met | met | met: 35.1 ps at SS, 21.4 ps at FF |
@@ -112,7 +101,7 @@ routing, DRC and LVS failed, see Status).
 | SLVT share of cells | at most 35% | 13.6% | 7.9% | 11.3% |
 | hold buffers | under 10% of cell area | 6.30% | 7.48% | 3.90% |
 | static IR drop | 1.0% partitions, 2.0% top | 0.33% | 0.14% | 1.87% |
-| DRC and LVS | no error beyond a stock block's | pass | pass | fail: no router patches (slew stage), 3 M2 shapes missing from the GDS |
+| DRC and LVS | no error beyond a stock block's | pass | pass | pass |
 | egress throughput | 1 packet a cycle | | | 1.000 (bench in the r12 sign-off run) |
 | cells | ceiling 48,000 / 36,000 / 20,000 | 49,096 synthesized, 59,334 routed | 23,715 synthesized, 31,939 routed | 8,129 synthesized, 16,456 routed own |
 
