@@ -207,5 +207,5 @@ signoff/tsm_top.toml -j 14 --record``, with signoff/pending emptied, since
 a first run with r12's rows had ended its routing check with "nothing
 fails under the pending row tsm_top:routing:rules/*: remove the row";
 excerpts/r12_slew2_tsm_top_signoff.txt): **SIGNOFF PASS**, every check
-passed or not applicable. Setup +25.3 ps at SS and hold +7.0 ps at FF were
-as in section 6; routing, DRC and LVS pass with the router's patches kept.
+passed or not applicable (29 passed). Setup +25.4 ps at SS and hold +7.0 ps at FF were
+within 0.1 ps of section 6's; routing, DRC and LVS pass with the router's patches kept.
