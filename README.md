@@ -74,8 +74,8 @@ Open:
 - flat timing across the hierarchy on r12's finals (the top's slew stage of
   `83c08ca`) passes in both modes: func setup +9.1 ps at SS, hold +1.6 ps
   at FF (thin; on r9's first-round finals it was -2.7 ps);
-- on r12's top (its final after the slew stage of `8a23a1d`, not yet run
-  again on that of `83c08ca`), the own checks pass: SLVT 11.3% of cells, hold buffers
+- on r12's top (its finals after the slew stages of `8a23a1d` and of
+  `83c08ca`, the same figures), the own checks pass: SLVT 11.3% of cells, hold buffers
   3.90% of cell area, widest channel 11.90 um, scan flush of eight chains,
   B0 measure (36 nets over 90 ps, 16 hold endpoints under 10 ps, allowance
   822);
