@@ -12,12 +12,30 @@ EARLY_INPUT     ?= placed
 # config.mk, so the list goes on the command line.
 FLOW_DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
+# Thread counts of the layout stages. Placement and routing give another
+# result on another thread count, so each stage runs on the count that
+# built the recorded database: the slice's of run r4 and the top's of run
+# r12 on 8 threads throughout; the merger's of r4 on 6 up to detailed
+# routing, and its ECO round and final of r12 on 4 (read from the stages'
+# logs: "Using N thread(s)" and the router's ratio of CPU to elapsed time).
+# NUM_CORES given on the command line overrides these (CI's placement), and
+# stages without a count here take NUM_CORES.
+FLOW_THREADS_tsm_slice        := 8
+FLOW_THREADS_tsm_merger       := 6
+FLOW_THREADS_tsm_merger_eco   := 4
+FLOW_THREADS_tsm_merger_final := 4
+FLOW_THREADS_tsm_top          := 8
+FLOW_LAYOUT_STAGES := synth floorplan place cts grt route eco eco2 eco_slew final
+flow_threads = $(if $(filter command line,$(origin NUM_CORES)),$(NUM_CORES),$(if $(filter $(FLOW_LAYOUT_STAGES),$(2)),$(or \
+  $(FLOW_THREADS_$(1)_$(2)),$(FLOW_THREADS_$(1))),$(NUM_CORES)))
+
 # Serial inside one level: its stages share files, and a parallel sub-make
 # would start a stage before the one that it reads has written its result.
+# The second argument names the stage, for its thread count.
 flow_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(CURDIR)/build/$(1) FLOW_VARIANT=base \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  NUM_CORES=$(call flow_threads,$(1),$(2)) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   $(if $(DESIGN_JSON_$(1)),DESIGN_JSON=$(abspath $(DESIGN_JSON_$(1))))
 
 flow_results = build/$(1)/results/asap7/$(1)/base
@@ -129,7 +147,7 @@ build/$(1)/hash/synth: flow-force
 	$$(call flow_stamp,$$($(1)_rtl) $$(call flow_synth_inputs,$(1)),$$(FLOW_DONT_USE))
 
 build/$(1)/synth.v: build/$(1)/hash/synth
-	$$(call flow_orfs,$(1)) do-yosys-canonicalize do-yosys
+	$$(call flow_orfs,$(1),synth) do-yosys-canonicalize do-yosys
 	cp $$(call flow_results,$(1))/1_2_yosys.v $$@
 	cp build/$(1)/reports/asap7/$(1)/base/synth_stat.txt build/$(1)/synth_stat.txt
 
@@ -140,7 +158,7 @@ build/$(1)/hash/floorplan: flow-force | build/$(1)/synth.v $$(FLOW_VIEWS_$(1))
 	$$(call flow_stamp,build/$(1)/synth.v $$(FLOW_VIEWS_$(1)) $$(call flow_floorplan_inputs,$(1)))
 
 build/$(1)/floorplan.odb: build/$(1)/hash/floorplan
-	$$(call flow_orfs,$(1)) do-1_synth do-floorplan
+	$$(call flow_orfs,$(1),floorplan) do-1_synth do-floorplan
 	cp $$(call flow_results,$(1))/2_floorplan.odb $$@
 
 # Placement, then the placed reports and the picture
@@ -150,7 +168,7 @@ build/$(1)/hash/place: flow-force | build/$(1)/floorplan.odb
 	$$(call flow_stamp,build/$(1)/floorplan.odb $$(call flow_place_inputs,$(1)))
 
 build/$(1)/placed.odb: build/$(1)/hash/place
-	$$(call flow_orfs,$(1)) do-place
+	$$(call flow_orfs,$(1),place) do-place
 	cp $$(call flow_results,$(1))/3_place.odb $$@
 
 build/$(1)/hash/report: flow-force | build/$(1)/placed.odb
@@ -173,7 +191,7 @@ build/$(1)/hash/cts: flow-force | build/$(1)/placed.odb
 	$$(call flow_stamp,build/$(1)/placed.odb $$(call flow_cts_inputs,$(1)))
 
 build/$(1)/cts.odb: build/$(1)/hash/cts
-	$$(call flow_orfs,$(1)) do-cts
+	$$(call flow_orfs,$(1),cts) do-cts
 	cp $$(call flow_results,$(1))/4_cts.odb $$@
 
 # Global route with repair, judged before detailed routing starts
@@ -183,7 +201,7 @@ build/$(1)/hash/grt: flow-force | build/$(1)/cts.odb
 	$$(call flow_stamp,build/$(1)/cts.odb $$(call flow_grt_inputs,$(1)))
 
 build/$(1)/grt.odb: build/$(1)/hash/grt
-	$$(call flow_orfs,$(1)) do-grt
+	$$(call flow_orfs,$(1),grt) do-grt
 	cp $$(call flow_results,$(1))/5_1_grt.odb $$@
 
 # Detailed route and filler cells
@@ -193,7 +211,7 @@ build/$(1)/hash/route: flow-force | build/$(1)/grt.odb
 	$$(call flow_stamp,build/$(1)/grt.odb $$(call flow_route_inputs,$(1)))
 
 build/$(1)/route.odb: build/$(1)/hash/route
-	$$(call flow_orfs,$(1)) $$(if $$(FLOW_ROUTE_HOOKS_$(1)),PRE_DETAIL_ROUTE_TCL=$(CURDIR)/$$(FLOW_ROUTE_HOOKS_$(1))) \
+	$$(call flow_orfs,$(1),route) $$(if $$(FLOW_ROUTE_HOOKS_$(1)),PRE_DETAIL_ROUTE_TCL=$(CURDIR)/$$(FLOW_ROUTE_HOOKS_$(1))) \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $$(call flow_results,$(1))/5_route.odb $$@
 
@@ -206,7 +224,7 @@ build/$(1)/hash/eco: flow-force | build/$(1)/route.odb
 	  $$(call flow_route_inputs,$(1)))
 
 build/$(1)/eco.odb: build/$(1)/hash/eco
-	$$(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair \
+	$$(call flow_orfs,$(1),eco) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair \
 	  FLOW_ODB=$(CURDIR)/build/$(1)/route.odb FLOW_SDC=$(CURDIR)/constraints/$(1).func.sdc \
 	  FLOW_ECO_ODB=$(CURDIR)/$$@
 
@@ -218,7 +236,7 @@ build/$(1)/hash/eco2: flow-force | build/$(1)/eco.odb
 	  $$(call flow_route_inputs,$(1)))
 
 build/$(1)/eco2.odb: build/$(1)/hash/eco2
-	$$(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair2 \
+	$$(call flow_orfs,$(1),eco2) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair2 \
 	  FLOW_ODB=$(CURDIR)/build/$(1)/eco.odb FLOW_SDC=$(CURDIR)/constraints/$(1).func.sdc \
 	  FLOW_ECO_ODB=$(CURDIR)/$$@
 
@@ -232,10 +250,10 @@ build/$(1)/hash/eco_slew: flow-force | $$(call flow_eco_routed,$(1))
 	  split=$$(FLOW_SLEW_SPLIT_LOADS_$(1)))
 
 build/$(1)/eco_slew.odb: build/$(1)/hash/eco_slew
-	$$(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/extract.tcl RUN_LOG_NAME_STEM=eco_slew_extract \
+	$$(call flow_orfs,$(1),eco_slew) run RUN_SCRIPT=$(CURDIR)/flow/lib/extract.tcl RUN_LOG_NAME_STEM=eco_slew_extract \
 	  FLOW_ODB=$(CURDIR)/$$(call flow_eco_routed,$(1)) \
 	  FLOW_SPEF=$(CURDIR)/$$(call flow_results,$(1))/eco_slew_before.spef
-	$$(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_slew.tcl RUN_LOG_NAME_STEM=eco_slew \
+	$$(call flow_orfs,$(1),eco_slew) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_slew.tcl RUN_LOG_NAME_STEM=eco_slew \
 	  FLOW_SPEF=$(CURDIR)/$$(call flow_results,$(1))/eco_slew_before.spef \
 	  FLOW_ODB=$(CURDIR)/$$(call flow_eco_routed,$(1)) FLOW_SDC=$(CURDIR)/constraints/$(1).func.sdc \
 	  FLOW_ECO_ODB=$(CURDIR)/$$@ $$(if $$(FLOW_SLEW_SPLIT_LOADS_$(1)),FLOW_SLEW_SPLIT_LOADS=$$(FLOW_SLEW_SPLIT_LOADS_$(1)))
@@ -249,8 +267,8 @@ build/$(1)/hash/final: flow-force | $$(call flow_eco_result,$(1)) $$(FLOW_FINAL_
 
 build/$(1)/final.odb: build/$(1)/hash/final
 	cp $$(call flow_eco_result,$(1)) $$(call flow_results,$(1))/5_route.odb
-	$$(call flow_orfs,$(1)) do-finish
-	$$(call flow_orfs,$(1)) do-gds
+	$$(call flow_orfs,$(1),final) do-finish
+	$$(call flow_orfs,$(1),final) do-gds
 	cp $$(call flow_results,$(1))/6_final.gds build/$(1)/final.gds
 	cp $$(call flow_results,$(1))/6_final.v build/$(1)/final.v
 	cp $$(call flow_results,$(1))/6_final.spef build/$(1)/final.spef

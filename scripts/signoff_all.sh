@@ -5,9 +5,11 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# Layout runs on fixed thread counts, since the router's result depends on
-# them: 4 for each partition and 8 for the top, the counts of the merger's
-# and the top's recorded runs from r12 on. Sign-off takes the rest.
+# Layout runs on the thread counts that flow/flow.mk fixes for each level
+# and stage (those of the recorded runs), since placement and routing give
+# another result on another count; NUM_CORES is therefore not passed. The
+# slice (8) and the merger (6, then 4) run side by side. Sign-off takes the
+# cores after layout.
 threads=${SIGNOFF_THREADS:-7}
 log=build/signoff/all
 mkdir -p "$log"
@@ -32,9 +34,9 @@ step() {
 # ----------------------------------------------------------------------------
 
 # The partitions side by side, then their views, then the top
-step layout-partitions make -j2 final-tsm_slice final-tsm_merger NUM_CORES=4
+step layout-partitions make -j2 final-tsm_slice final-tsm_merger
 step views make views-tsm_slice views-tsm_merger NUM_CORES=4
-step layout-top make final-tsm_top NUM_CORES=8
+step layout-top make final-tsm_top
 
 # ----------------------------------------------------------------------------
 # Sign-off
