@@ -104,6 +104,10 @@ not committed.
   cause, and their move before each detailed route; the merger's ECO round
   built again and signed off; the top built again on it and signed off
   after its slew stage ran again with its own extraction.
+* r13_make_signoff.rst: ``make signoff`` end to end on those databases (all
+  three levels SIGNOFF PASS, every own check passing); the layout stages
+  pinned to the thread counts that built them, with a build from a clean
+  clone; the router's last marker beside slice 3 read against the database.
 
 The pictures of the placed levels are in pictures/ and short report excerpts
 in excerpts/. The pictures of the routed partitions are written by

@@ -24,8 +24,11 @@ change after freeze (`f0f483e`, with its reason); a later RTL change needs a
 reason from a report, a review or a failing test. Run r12 built the
 merger's ECO round again and the top from its floorplan on the new merger
 views, with the flow of commit `3c4cf9e` through the top's second ECO round
-and its slew stage of `83c08ca`. `make signoff` has not yet been run end to
-end (see Open).
+and its slew stage of `83c08ca`. `make signoff` ran end to end on these
+databases at commit `8aad4b2` (run r13, runs/r13_make_signoff.rst): all
+three levels SIGNOFF PASS and every own check passes; its layout stages
+were up to date and rebuilt nothing. The layout stages now run on the
+thread counts that built these databases (commit `a34083f`).
 
 Closed:
 
@@ -58,19 +61,23 @@ Closed:
   (`make measure-b0-LEVEL`) and the floorplan check with its rail feed
   measure (`make check-floorplan-LEVEL`), each seen to fail on a bad input;
   on r12's merger, targets, B0 measurement and scan flush pass;
-- `make signoff`, which builds every level (4 threads for each partition, 8
-  for the top), runs the command on each (recording its figures in
-  `runs/signoff.csv`) and those checks (not yet run end to end);
+- `make signoff`, which builds every level (on the thread counts that
+  `flow/flow.mk` fixes for each level and stage), runs the command on each
+  (recording its figures in `runs/signoff.csv`) and those checks: run end to
+  end in run r13 at commit `8aad4b2` on the databases of runs r4 and r12
+  (62 minutes; every layout stage up to date, so none was rebuilt): SIGNOFF
+  PASS at all three levels, targets, B0 measure, scan flush, flat timing and
+  the four-state simulation pass (runs/excerpts/r13_make_signoff.txt);
 
 Open:
 
 - `tsm_top` (signed off, see Closed): the detailed router's own report
-  keeps one marker: the slew stage's reroute of every net left
-  `bcast_time[10]` with an M6 metal-spacing and end-of-line marker 29 nm
-  outside slice 3's west edge, against the slice's abstract obstruction.
-  The sign-off's routing, DRC (on the merged GDS) and LVS checks pass. Next:
-  a detailed-route obstruction on M5 and M6 a spacing wide along the
-  partitions' pin edges;
+  keeps one marker: an M6 metal-spacing and end-of-line marker between
+  `bcast_time[10]` and slice 3, 29 nm outside the slice's west edge. The
+  net's wire in the final database has no M6 shape at all (run r13,
+  section 3: it passes on M3 18 nm from the edge); the marker's cause was
+  not found. The sign-off's routing, DRC (on the merged GDS) and LVS checks
+  pass;
 - flat timing across the hierarchy on r12's finals (the top's slew stage of
   `83c08ca`) passes in both modes: func setup +9.1 ps at SS, hold +1.6 ps
   at FF (thin; on r9's first-round finals it was -2.7 ps);
@@ -80,8 +87,10 @@ Open:
   B0 measure (36 nets over 90 ps, 16 hold endpoints under 10 ps, allowance
   822);
 - `tsm_slice`: its hold slack (+2.9 ps at FF) is thin;
-- `make signoff` has not been run end to end; its layout stages are now up
-  to date in content for the slice and the merger;
+- a build from a clean clone (run r13, section 4) reproduced the merger's
+  signed-off layout (the same DEF, netlist, parasitics and GDS geometry)
+  and the slice's through detailed routing; the slice's ECO round and the
+  top (some four hours each) were not built again from a clean clone;
 - revision B0.
 
 ## Targets and results
@@ -132,8 +141,6 @@ on the top, takes the slice and the merger through placement with scan
 stitching, the flow's placed checks and the floorplan and scan target check
 (which walks every chain), and runs `signoff run --early` on every level.
 `.ci/run` installs what it needs and calls it. `.ci/run` passed on a clean
-clone of commit `cf8a115` with an empty HOME in 1,051 s, beside a run of the
-top's flow on the same machine. The commits after it change the top's slew
-stage (`flow/lib/eco_slew.tcl`, `flow/lib/extract.tcl` and that stage's rule
-in `flow/flow.mk`), the sign-off pending list, the records and this file;
-CI does not run that stage, and it was not run again on them.
+clone of commit `cf8a115` with an empty HOME in 1,051 s, and at the landing
+of commit `8aad4b2` in 995 s. CI does not run the layout stages after
+placement.
