@@ -91,6 +91,12 @@ Open:
   signed-off layout (the same DEF, netlist, parasitics and GDS geometry)
   and the slice's through detailed routing; the slice's ECO round and the
   top (some four hours each) were not built again from a clean clone;
+- one surviving mutant, in every CI run: the value-valid term of the
+  slice's order select inverted (`rtl/tsm_order_select.sv`, the
+  `next_value_valid` assignment). Run r2's record (section 3) argues that it
+  changes nothing visible, since it acts only on a cluster whose value lies
+  before every time in the unit; no test that kills it was found, and no
+  proof of that argument was run;
 - revision B0.
 
 ## Targets and results
@@ -141,6 +147,6 @@ on the top, takes the slice and the merger through placement with scan
 stitching, the flow's placed checks and the floorplan and scan target check
 (which walks every chain), and runs `signoff run --early` on every level.
 `.ci/run` installs what it needs and calls it. `.ci/run` passed on a clean
-clone of commit `cf8a115` with an empty HOME in 1,051 s, and at the landing
-of commit `8aad4b2` in 995 s. CI does not run the layout stages after
-placement.
+clone of commit `ae20b9c` with an empty HOME in 787 s. CI does not run the
+layout stages after placement. Its mutant check passes with one survivor
+listed under Open.
