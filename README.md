@@ -68,6 +68,13 @@ Closed:
   (62 minutes; every layout stage up to date, so none was rebuilt): SIGNOFF
   PASS at all three levels, targets, B0 measure, scan flush, flat timing and
   the four-state simulation pass (runs/excerpts/r13_make_signoff.txt);
+- flat timing across the hierarchy on these finals passes in both modes:
+  func setup +9.1 ps at SS, hold +1.6 ps at FF, shift hold +1.6 ps (runs
+  r12 and r13);
+- on r12's top the own checks pass: SLVT 11.3% of cells, hold buffers
+  3.90% of cell area, widest channel 11.90 um, scan flush of eight chains,
+  B0 measure (36 nets over 90 ps, 16 hold endpoints under 10 ps, allowance
+  822);
 
 Open:
 
@@ -78,15 +85,8 @@ Open:
   section 3: it passes on M3 18 nm from the edge); the marker's cause was
   not found. The sign-off's routing, DRC (on the merged GDS) and LVS checks
   pass;
-- flat timing across the hierarchy on r12's finals (the top's slew stage of
-  `83c08ca`) passes in both modes: func setup +9.1 ps at SS, hold +1.6 ps
-  at FF (thin; on r9's first-round finals it was -2.7 ps);
-- on r12's top (its finals after the slew stages of `8a23a1d` and of
-  `83c08ca`, the same figures), the own checks pass: SLVT 11.3% of cells, hold buffers
-  3.90% of cell area, widest channel 11.90 um, scan flush of eight chains,
-  B0 measure (36 nets over 90 ps, 16 hold endpoints under 10 ps, allowance
-  822);
-- `tsm_slice`: its hold slack (+2.9 ps at FF) is thin;
+- thin hold: +1.6 ps at FF in the flat run (r12's finals; -2.7 ps on r9's
+  first-round finals) and +2.9 ps in `tsm_slice` (run r4);
 - a build from a clean clone (run r13, section 4) reproduced the merger's
   signed-off layout (the same DEF, netlist, parasitics and GDS geometry)
   and the slice's through detailed routing; the slice's ECO round and the
