@@ -124,3 +124,32 @@ and the slice's through detailed routing. The slice's ECO round (some four
 hours on 8 threads in run r4) and the top (some four hours) were not built
 again from the clean clone; their stages ran on the pinned counts in the
 recorded runs (section 2).
+
+5 The surviving mutant of the order select
+==========================================
+
+Every CI run's mutant check passes with one survivor: in the slice's order
+select, the term ``pop[c] ? (next_valid[c] | refill_pending[c]) :
+head_valid[c]`` of ``next_value_valid`` inverted. Run r2's record (section
+3) argued that it changes nothing visible. Reading the RTL again
+(``tsm_order_select.sv`` and ``tsm_time_base.sv``; nothing was simulated):
+
+* The inverted term decides a cluster's bound-valid bit only where
+  ``entry_match`` and ``idle_next_valid`` (``started | horizon_valid``) are
+  both low: a cluster that has not started, while the horizon is invalid.
+  There its head is empty and it is not popped, so the RTL gives 0 and the
+  mutant 1. The mutant thus lets ``all_bounds`` rise while an unstarted
+  cluster has no valid bound.
+* The horizon is invalid for the skew window after reset and again after
+  every load of the time base, while ``bcast_horizon`` already carries
+  the new time less the skew window. After reset that value lies before
+  every head, so no head is least and nothing changes. After a load
+  forward it lies after the heads queued before the load: a started
+  cluster's head is then least, and the mutant pops it during the window
+  where the RTL waits for the horizon.
+
+So the argument of run r2 holds after reset but not after a forward load.
+A test that loads the time base forward while one cluster of a slice has a
+queued head and another has not started, and checks that no packet leaves
+before the horizon is valid again, is expected to kill the mutant; it was
+not written in this run.

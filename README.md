@@ -95,8 +95,12 @@ Open:
   slice's order select inverted (`rtl/tsm_order_select.sv`, the
   `next_value_valid` assignment). Run r2's record (section 3) argues that it
   changes nothing visible, since it acts only on a cluster whose value lies
-  before every time in the unit; no test that kills it was found, and no
-  proof of that argument was run;
+  before every time in the unit. That argument has a gap (run r13, section
+  5): after a load of the time base forward, the horizon is invalid for the
+  skew window while its value lies after the queued heads, and the mutant
+  then releases a head that the RTL holds. No test yet loads the time base
+  forward with an unstarted cluster and a queued head and checks the
+  release cycle;
 - revision B0.
 
 ## Targets and results
