@@ -779,6 +779,16 @@
     int             rival_tag;
     bit             probe_late;
     bit             boundary_seen;
+    int             first;
+    int             second;
+    int             first_tag;
+    int             second_tag;
+    int             ahead_tag;
+    int             ahead_delta;
+    longint         packets_at_load;
+    longint         valid_cycle;
+    time_t          start_horizon;
+    bit             early_release;
 
     window = 200;
     bring_up(window, SYNC_PERIOD_RESET, 12, 1);
@@ -840,6 +850,76 @@
       end
       if (!boundary_seen) fail($sformatf("variant %0d never formatted a probe exactly at the horizon", variant));
     end
+    quiesce(4000, 1);
+    end_case();
+
+    begin_case("late_horizon", "clusters started after a load wait for the horizon");
+    // Variant 0: second cluster in another slice. Variant 1: in the same slice.
+    reg_write(REG_SKEW_WINDOW, 32'd1000);
+    ahead_delta = 300;
+    for (int variant = 0; variant < 2; variant++) begin
+      first      = 2;
+      second     = variant == 0 ? 13 : 5;
+      first_tag  = 3200 + 10 * variant;
+      ahead_tag  = first_tag + 1;
+      second_tag = first_tag + 2;
+
+      load_time(t_low + 48'd1000000);
+      packets_at_load = packets_out;
+      reg_write(REG_CTRL, 32'h1);
+
+      // First cluster starts, then moves ahead of the second one's start
+      start_horizon = t_low - time_t'(model_window);
+      send_flit(first, KIND_DATA, 1, new_payload(first), '0, first_tag, 1);
+      send_flit(first, KIND_DATA, ahead_delta, new_payload(first), '0, ahead_tag, 1);
+      wait_cycles(40);
+      send_flit(second, KIND_DATA, 1, new_payload(second), '0, second_tag, 1);
+
+      // Nothing leaves before the horizon is valid
+      early_release = 0;
+      while (!horizon_possible) begin
+        if (packets_out != packets_at_load && !early_release) begin
+          fail($sformatf("variant %0d: a packet left at cycle %0d, before the horizon was valid", variant,
+                         last_egress_cycle));
+          early_release = 1;
+        end
+        @(posedge trace_clk);
+      end
+      valid_cycle = cycle;
+
+      wait_tag(first_tag, 4000);
+      wait_tag(ahead_tag, 4000);
+      wait_tag(second_tag, 4000);
+      if (!tag_egress.exists(first_tag) || !tag_egress.exists(ahead_tag) || !tag_egress.exists(second_tag)) begin
+        fail($sformatf("variant %0d: a packet of cluster %0d or %0d never left", variant, first, second));
+        wait_all_out(4000);
+        continue;
+      end
+
+      // Release after the window, in time order, none flagged
+      if (tag_egress[first_tag] < valid_cycle || tag_egress[second_tag] < valid_cycle) begin
+        fail($sformatf("variant %0d: packets out at cycles %0d and %0d, horizon valid from cycle %0d",
+                       variant, tag_egress[first_tag], tag_egress[second_tag], valid_cycle));
+      end
+      if (!time_before(tag_time[second_tag], tag_time[ahead_tag])) begin
+        fail($sformatf("variant %0d: cluster %0d time %0d is not before cluster %0d time %0d", variant,
+                       second, tag_time[second_tag], first, tag_time[ahead_tag]));
+      end
+      if (!(tag_egress[first_tag] < tag_egress[second_tag] && tag_egress[second_tag] < tag_egress[ahead_tag])) begin
+        fail($sformatf("variant %0d: egress cycles %0d, %0d, %0d for times %0d, %0d, %0d", variant,
+                       tag_egress[first_tag], tag_egress[second_tag], tag_egress[ahead_tag],
+                       tag_time[first_tag], tag_time[second_tag], tag_time[ahead_tag]));
+      end
+      if (tag_late[first_tag] || tag_late[ahead_tag] || tag_late[second_tag]) begin
+        fail($sformatf("variant %0d: late flags %0d, %0d, %0d", variant, tag_late[first_tag],
+                       tag_late[second_tag], tag_late[ahead_tag]));
+      end
+      note($sformatf("variant %0d: start %0d cycles past the horizon, horizon valid at cycle %0d, out at %0d, %0d, %0d",
+                     variant, time_difference(tag_time[first_tag], start_horizon), valid_cycle,
+                     tag_egress[first_tag], tag_egress[second_tag], tag_egress[ahead_tag]));
+      wait_all_out(4000);
+    end
+    reg_write(REG_SKEW_WINDOW, 32'(window));
     quiesce(4000, 1);
     end_case();
   endtask
