@@ -131,25 +131,41 @@ recorded runs (section 2).
 Every CI run's mutant check passes with one survivor: in the slice's order
 select, the term ``pop[c] ? (next_valid[c] | refill_pending[c]) :
 head_valid[c]`` of ``next_value_valid`` inverted. Run r2's record (section
-3) argued that it changes nothing visible. Reading the RTL again
-(``tsm_order_select.sv`` and ``tsm_time_base.sv``; nothing was simulated):
+3) argued that it changes nothing visible. The RTL (``tsm_order_select.sv``,
+``tsm_time_base.sv``) was read again:
 
 * The inverted term decides a cluster's bound-valid bit only where
   ``entry_match`` and ``idle_next_valid`` (``started | horizon_valid``) are
-  both low: a cluster that has not started, while the horizon is invalid.
-  There its head is empty and it is not popped, so the RTL gives 0 and the
-  mutant 1. The mutant thus lets ``all_bounds`` rise while an unstarted
-  cluster has no valid bound.
-* The horizon is invalid for the skew window after reset and again after
-  every load of the time base, while ``bcast_horizon`` already carries
-  the new time less the skew window. After reset that value lies before
-  every head, so no head is least and nothing changes. After a load
-  forward it lies after the heads queued before the load: a started
-  cluster's head is then least, and the mutant pops it during the window
-  where the RTL waits for the horizon.
+  both low, that is for a cluster that has not started while the horizon
+  is invalid. Its head is then empty and it is not popped, so the RTL gives
+  0 and the mutant 1, with the horizon as the bound's value in both.
+* The horizon is ``T - SKEW_WINDOW`` and is invalid until ``SKEW_WINDOW``
+  cycles have passed since reset or a load, so while it is invalid its
+  value lies before the time loaded (0 after reset). A load is accepted
+  only with the unit empty and clears every cluster's ``started``, and a
+  first flit takes the broadcast time, so every packet in the unit then
+  has a time at or after the time loaded.
+* The mutant's extra bound therefore lies before every queued packet: no
+  started cluster becomes least in the slice, and in the merger a stream
+  whose bound lies before every head holds back the same packets as a
+  stream without a bound.
 
-So the argument of run r2 holds after reset but not after a forward load.
-A test that loads the time base forward while one cluster of a slice has a
-queued head and another has not started, and checks that no packet leaves
-before the horizon is valid again, is expected to kill the mutant; it was
-not written in this run.
+A first reading in this run took the load case for a gap in run r2's
+argument (a forward load with heads queued from before it); that state
+cannot occur, since a load needs an empty unit. By this reading the mutant
+is equivalent in every reachable state. No formal proof was run.
+
+A bench case was added to the ``late_horizon`` run (commit 3109e77): after
+a load with ``SKEW_WINDOW`` 1000, one cluster starts and moves 300 cycles
+ahead, and a second one (in another slice, then in the same slice) starts
+40 cycles later. No packet may leave before the horizon is valid, and the
+three must leave in time order without a late flag. On the RTL the horizon
+became valid at cycle 4826 and the packets left at 4904, 4943 and 5204
+(variant 0). With the mutant the egress cycles were the same, as the
+reading above predicts. A design copy that also raised an unstarted
+cluster's bound 1,000 cycles past the horizon failed the case ("a packet
+left at cycle 3904, before the horizon was valid"). ``signoff run
+signoff/tsm_top.toml --only design,bench,coverage,mutants`` passed with
+the case in (bench 15 of 15, mutants 2 of 2, the same survivor), and
+``--only gatesim`` passed 22 of 22. The full run of the top was not
+repeated with the case.

@@ -93,14 +93,12 @@ Open:
   top (some four hours each) were not built again from a clean clone;
 - one surviving mutant, in every CI run: the value-valid term of the
   slice's order select inverted (`rtl/tsm_order_select.sv`, the
-  `next_value_valid` assignment). Run r2's record (section 3) argues that it
-  changes nothing visible, since it acts only on a cluster whose value lies
-  before every time in the unit. That argument has a gap (run r13, section
-  5): after a load of the time base forward, the horizon is invalid for the
-  skew window while its value lies after the queued heads, and the mutant
-  then releases a head that the RTL holds. No test yet loads the time base
-  forward with an unstarted cluster and a queued head and checks the
-  release cycle;
+  `next_value_valid` assignment). By a reading of the RTL (run r13,
+  section 5) it is equivalent in every reachable state: it acts only on an
+  unstarted cluster while the horizon is invalid, and the horizon's value
+  then lies before every packet in the unit. No formal proof was run. The
+  bench's case for clusters started after a load passes on the RTL and
+  fails on a design copy that releases during that window;
 - revision B0.
 
 ## Targets and results
@@ -153,4 +151,6 @@ stitching, the flow's placed checks and the floorplan and scan target check
 `.ci/run` installs what it needs and calls it. `.ci/run` passed on a clean
 clone of commit `ae20b9c` with an empty HOME in 787 s. CI does not run the
 layout stages after placement. Its mutant check passes with one survivor
-listed under Open.
+listed under Open. The bench case added after that CI run (commit
+`3109e77`) passed in `signoff run --only design,bench,coverage,mutants` and
+`--only gatesim` (22 of 22).
