@@ -107,7 +107,9 @@ not committed.
 * r13_make_signoff.rst: ``make signoff`` end to end on those databases (all
   three levels SIGNOFF PASS, every own check passing); the layout stages
   pinned to the thread counts that built them, with a build from a clean
-  clone; the router's last marker beside slice 3 read against the database.
+  clone; the router's last marker beside slice 3 read against the database;
+  the order select's surviving mutant read as equivalent, with a bench
+  case for clusters started after a load.
 
 The pictures of the placed levels are in pictures/ and short report excerpts
 in excerpts/. The pictures of the routed partitions are written by
