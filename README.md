@@ -149,8 +149,6 @@ on the top, takes the slice and the merger through placement with scan
 stitching, the flow's placed checks and the floorplan and scan target check
 (which walks every chain), and runs `signoff run --early` on every level.
 `.ci/run` installs what it needs and calls it. `.ci/run` passed on a clean
-clone of commit `ae20b9c` with an empty HOME in 787 s. CI does not run the
-layout stages after placement. Its mutant check passes with one survivor
-listed under Open. The bench case added after that CI run (commit
-`3109e77`) passed in `signoff run --only design,bench,coverage,mutants` and
-`--only gatesim` (22 of 22).
+clone of commit `9697f7a` with an empty HOME in 807 s, with the bench case
+for clusters started after a load. CI does not run the layout stages after
+placement. Its mutant check passes with one survivor listed under Open.
