@@ -57,6 +57,10 @@ b0_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 b0_results = $(B0_BUILD)/$(1)/results/asap7/$(1)/base
 
+# A partition's B0 stages route inside its A0 extent (b0_extent.tcl), so
+# that its B0 abstract obstructs no more than A0's
+b0_keep_extent = $(if $(filter $(1),$(FLOW_PARTITIONS)),1,0)
+
 # The top's B0 waits for the partitions' B0 views and GDS
 B0_INPUTS_tsm_top := $(foreach level,$(FLOW_PARTITIONS),$(B0_BUILD)/$(level)/final.gds \
   $(B0_BUILD)/$(level)/views/$(level).lef $(B0_BUILD)/$(level)/views/$(level)_slow.lib \
@@ -90,9 +94,10 @@ b0-eco-$(1): $(B0_BUILD)/$(1)/eco.odb
 
 $(B0_BUILD)/$(1)/hash/eco: flow-force | $$(call b0_start,$(1)) $$(B0_INPUTS_$(1))
 	$$(call flow_stamp,$$(call b0_start,$(1)) build/$(1)/final.spef flow/lib/eco_b0.tcl flow/lib/drc_cleanup.tcl \
-	  constraints/$(1).func.sdc constraints/$(1).b0.func.sdc $$(B0_INPUTS_$(1)) $$(call flow_route_inputs,$(1)) \
-	  $$(call flow_grt_inputs,$(1)),$$(B0_HOLD_MARGIN_$(1)) $$(B0_SLEW_MARGIN) $$(B0_SETUP_MARGIN) \
-	  $$(B0_SETUP_FLOOR) $$(B0_MAX_BUFFER_PERCENT) $$(B0_MAX_MOVE) $$(B0_GRT_REPAIR_$(1)))
+	  flow/lib/b0_extent.tcl constraints/$(1).func.sdc constraints/$(1).b0.func.sdc $$(B0_INPUTS_$(1)) \
+	  $$(call flow_route_inputs,$(1)) $$(call flow_grt_inputs,$(1)),$$(B0_HOLD_MARGIN_$(1)) $$(B0_SLEW_MARGIN) \
+	  $$(B0_SETUP_MARGIN) $$(B0_SETUP_FLOOR) $$(B0_MAX_BUFFER_PERCENT) $$(B0_MAX_MOVE) $$(B0_GRT_REPAIR_$(1)) \
+	  $$(call b0_keep_extent,$(1)))
 
 $(B0_BUILD)/$(1)/eco.odb: $(B0_BUILD)/$(1)/hash/eco
 	mkdir -p $$(call b0_results,$(1))
@@ -101,7 +106,7 @@ $(B0_BUILD)/$(1)/eco.odb: $(B0_BUILD)/$(1)/hash/eco
 	  FLOW_ECO_ODB=$(CURDIR)/$$@ FLOW_B0_HOLD_MARGIN=$$(B0_HOLD_MARGIN_$(1)) \
 	  FLOW_B0_SLEW_MARGIN=$$(B0_SLEW_MARGIN) FLOW_B0_SETUP_MARGIN=$$(B0_SETUP_MARGIN) FLOW_B0_SETUP_FLOOR=$$(B0_SETUP_FLOOR) \
 	  FLOW_B0_MAX_BUFFER_PERCENT=$$(B0_MAX_BUFFER_PERCENT) FLOW_B0_MAX_MOVE=$$(B0_MAX_MOVE) \
-	  FLOW_B0_GRT_REPAIR=$$(B0_GRT_REPAIR_$(1))
+	  FLOW_B0_GRT_REPAIR=$$(B0_GRT_REPAIR_$(1)) FLOW_B0_KEEP_EXTENT=$$(call b0_keep_extent,$(1))
 
 # On the routed database and its parasitics, extracted in a process of their
 # own (extract.tcl): drivers of the data pins still near the limit take SLVT
@@ -109,8 +114,9 @@ $(B0_BUILD)/$(1)/eco.odb: $(B0_BUILD)/$(1)/hash/eco
 # margin gets buffers, with only the changed nets routed again
 $(B0_BUILD)/$(1)/hash/slew: flow-force | $(B0_BUILD)/$(1)/eco.odb
 	$$(call flow_stamp,$(B0_BUILD)/$(1)/eco.odb build/$(1)/final.odb flow/lib/eco_b0_slew.tcl flow/lib/extract.tcl \
-	  constraints/$(1).func.sdc constraints/$(1).b0.func.sdc $$(B0_INPUTS_$(1)),$$(B0_SLEW_SWAP_MARGIN) $$(B0_SLEW_HOLD) \
-	  $$(B0_HOLD_MARGIN_$(1)) $$(B0_SETUP_MARGIN) $$(B0_SETUP_FLOOR))
+	  flow/lib/b0_extent.tcl constraints/$(1).func.sdc constraints/$(1).b0.func.sdc $$(B0_INPUTS_$(1)), \
+	  $$(B0_SLEW_SWAP_MARGIN) $$(B0_SLEW_HOLD) $$(B0_HOLD_MARGIN_$(1)) $$(B0_SETUP_MARGIN) $$(B0_SETUP_FLOOR) \
+	  $$(call b0_keep_extent,$(1)))
 
 $(B0_BUILD)/$(1)/slew.odb: $(B0_BUILD)/$(1)/hash/slew
 	$$(call b0_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/extract.tcl RUN_LOG_NAME_STEM=slew_extract \
@@ -119,7 +125,8 @@ $(B0_BUILD)/$(1)/slew.odb: $(B0_BUILD)/$(1)/hash/slew
 	  FLOW_ODB=$(CURDIR)/$(B0_BUILD)/$(1)/eco.odb FLOW_SPEF=$(CURDIR)/$(B0_BUILD)/$(1)/eco.spef \
 	  FLOW_ECO_ODB=$(CURDIR)/$$@ FLOW_B0_SLEW_SWAP_MARGIN=$$(B0_SLEW_SWAP_MARGIN) FLOW_B0_SLEW_HOLD=$$(B0_SLEW_HOLD) \
 	  FLOW_B0_HOLD_MARGIN=$$(B0_HOLD_MARGIN_$(1)) FLOW_B0_SETUP_MARGIN=$$(B0_SETUP_MARGIN) \
-	  FLOW_B0_SETUP_FLOOR=$$(B0_SETUP_FLOOR) FLOW_A0_ODB=$(CURDIR)/build/$(1)/final.odb
+	  FLOW_B0_SETUP_FLOOR=$$(B0_SETUP_FLOOR) FLOW_A0_ODB=$(CURDIR)/build/$(1)/final.odb \
+	  FLOW_B0_KEEP_EXTENT=$$(call b0_keep_extent,$(1))
 
 # Final database, netlist, parasitics and GDS, as for A0
 $(B0_BUILD)/$(1)/hash/final: flow-force | $(B0_BUILD)/$(1)/slew.odb

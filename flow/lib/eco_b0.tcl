@@ -33,6 +33,13 @@ foreach corner $::env(CORNERS) {
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
+# A partition's routes stay inside its A0 extent (b0_extent.tcl), read here
+# from the database just loaded
+source [file join $::env(FLOW_LIB_DIR) b0_extent.tcl]
+set extent_obstructions {}
+if {$::env(FLOW_B0_KEEP_EXTENT)} {
+  set extent_obstructions [b0_extent_obstruct $block $block]
+}
 set hold_margin $::env(FLOW_B0_HOLD_MARGIN)
 set slew_margin $::env(FLOW_B0_SLEW_MARGIN)
 set max_move    $::env(FLOW_B0_MAX_MOVE)
@@ -326,4 +333,5 @@ check_placement -verbose
 
 # The finishing stage reads the constraints beside the database
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+b0_extent_clear $extent_obstructions
 orfs_write_db $::env(FLOW_ECO_ODB)

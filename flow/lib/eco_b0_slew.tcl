@@ -54,6 +54,16 @@ proc eco_b0_slow_pins {slew} {
   return $found
 }
 
+# The net of a slow pin, or of a slow port (the report names ports as pins)
+proc eco_b0_net_of {name pin} {
+  if {$pin ne ""} { return [get_nets -quiet -of_objects $pin] }
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { return "" }
+  set net [get_nets -quiet [[$bterm getNet] getName]]
+  if {$net eq ""} { set net [get_nets -quiet [string map {[ \\[ ] \\]} [[$bterm getNet] getName]]] }
+  return $net
+}
+
 # The SLVT twin of a master, if its size and pin shapes are the same
 proc eco_b0_twin {master} {
   if {![regsub {_ASAP7_75t_(R|L)$} [$master getName] {_ASAP7_75t_SL} name]} { return "" }
@@ -104,11 +114,14 @@ set swapped 0
 set kept {}
 foreach entry [lsort -real -decreasing -index 1 [eco_b0_slow_pins $target]] {
   lassign $entry name value pin
-  if {$pin eq ""} {
-    lappend kept "$name (a port)"
+  # An output port's pin is read through its net: the top's scan_out[1]
+  # was kept at 96.5 ps with a BUFx3 LVT driver 62 um away
+  set net [eco_b0_net_of $name $pin]
+  if {$net eq ""} {
+    lappend kept "$name (no net)"
     continue
   }
-  set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+  set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
   if {$driver eq ""} {
     lappend kept "$name (driven by a port)"
     continue
@@ -227,7 +240,56 @@ utl::info FLW 978 "eco b0 slew: [llength $sped] cells on setup paths to SLVT, wo
 
 # A net still over the limit gets a buffer halfway between its driver and
 # the centre of its loads, and only the two halves are routed: the merger's
-# OAI21x1 net above runs 29.6 um to its one load
+# OAI21x1 net above runs 29.6 um to its one load. The points are the pins',
+# not the cells' centres: at the top a partition's pin lies at its edge,
+# and a split halfway to the partition's centre put the buffer of slice 0's
+# cand_pkt[44] 75 um off the net's path, which then ran 105 um (157.2 ps,
+# run r17). A port is a driver or a load at its pin. A halfway point over a
+# partition or macro moves to the nearest point outside it
+# (eco_b0_outside), so that legalization does not take the buffer beside a
+# load: the top's net8823 crosses the merger, and its buffer went to
+# slice 2's pin (98.4 ps before the buffer, run r17).
+proc eco_b0_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc eco_b0_pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {$found} { return [list $x $y] }
+  return [eco_b0_centre [[$iterm getInst] getBBox]]
+}
+
+# The nearest point to (x, y) at least a micron outside every partition and
+# macro, within the core
+proc eco_b0_outside {x y} {
+  set block [ord::get_db_block]
+  set halo [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] ni {BLOCK}} continue
+      set box [$inst getBBox]
+      set x1 [expr {[$box xMin] - $halo}]
+      set y1 [expr {[$box yMin] - $halo}]
+      set x2 [expr {[$box xMax] + $halo}]
+      set y2 [expr {[$box yMax] + $halo}]
+      if {$x <= $x1 || $x >= $x2 || $y <= $y1 || $y >= $y2} continue
+      set best {}
+      foreach {distance nx ny} [list [expr {$x - $x1}] $x1 $y [expr {$x2 - $x}] $x2 $y \
+                                     [expr {$y - $y1}] $x $y1 [expr {$y2 - $y}] $x $y2] {
+        if {$nx < [$core xMin] || $nx > [$core xMax] || $ny < [$core yMin] || $ny > [$core yMax]} continue
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $nx $ny] }
+      }
+      if {$best eq ""} continue
+      lassign $best distance x y
+      set moved 1
+    }
+    if {!$moved} break
+  }
+  return [list $x $y]
+}
+
 proc eco_b0_split {net index} {
   set block [ord::get_db_block]
   set driver ""
@@ -235,26 +297,47 @@ proc eco_b0_split {net index} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
   }
-  if {$driver eq "" || ![llength $loads] || [llength [$net getBTerms]]} { return "" }
+  set from ""
+  set to {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set from [eco_b0_centre [$bterm getBBox]]
+    } else {
+      lappend to [eco_b0_centre [$bterm getBBox]]
+    }
+  }
+  if {$driver ne ""} { set from [eco_b0_pin_xy $driver] }
+  foreach iterm $loads { lappend to [eco_b0_pin_xy $iterm] }
+  # A port-to-port net has no cell to move
+  if {$from eq "" || ![llength $to] || ($driver eq "" && [llength $to] != [llength $loads])} { return "" }
   set sx 0
   set sy 0
-  foreach iterm $loads {
-    set box [[$iterm getInst] getBBox]
-    incr sx [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr sy [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach point $to {
+    incr sx [lindex $point 0]
+    incr sy [lindex $point 1]
   }
-  set box [[$driver getInst] getBBox]
-  set x [expr {(([$box xMin] + [$box xMax]) / 2 + $sx / [llength $loads]) / 2}]
-  set y [expr {(([$box yMin] + [$box yMax]) / 2 + $sy / [llength $loads]) / 2}]
+  set x [expr {([lindex $from 0] + $sx / [llength $to]) / 2}]
+  set y [expr {([lindex $from 1] + $sy / [llength $to]) / 2}]
+  lassign [eco_b0_outside $x $y] x y
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
   set buffer [odb::dbInst_create $block $master eco_b0_split_$index]
   set inner [odb::dbNet_create $block eco_b0_split_net_$index]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $inner
+  if {$driver ne ""} {
+    # The driver moves to the new net, and the buffer drives the net with its
+    # loads and any output port
+    $driver disconnect
+    $driver connect $inner
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  } else {
+    # An input port keeps its net, and the loads move to the new one
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
   }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $inner
   $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
   set wire [$net getWire]
@@ -266,8 +349,9 @@ set split {}
 set nets [dict create]
 foreach entry [eco_b0_slow_pins $limit] {
   lassign $entry name value pin
-  if {$pin eq ""} continue
-  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  set net [eco_b0_net_of $name $pin]
+  if {$net eq ""} continue
+  set net [sta::sta_to_db_net $net]
   dict set nets [$net getName] $net
 }
 
@@ -295,6 +379,13 @@ foreach inst [$block getInsts] {
   lappend flipped [list $inst [$old getOrient] {*}[$old getLocation]]
 }
 utl::info FLW 987 "eco b0 slew: [llength $flipped] A0 cells at their A0 place with another orientation"
+
+# A partition's routes stay inside its A0 extent (b0_extent.tcl)
+source [file join $::env(FLOW_LIB_DIR) b0_extent.tcl]
+set extent_obstructions {}
+if {$::env(FLOW_B0_KEEP_EXTENT)} {
+  set extent_obstructions [b0_extent_obstruct $a0_block $block]
+}
 
 if {[dict size $nets] || [llength $short] || [llength $flipped]} {
   # The level's wrapper of the routers holds here too, as in the round: at
@@ -410,4 +501,5 @@ set left [eco_b0_slow_pins $limit]
 foreach entry $left { puts "  [lindex $entry 0] [lindex $entry 1] ps" }
 if {[llength $left]} { utl::warn FLW 994 "eco b0 slew: [llength $left] data pins still over $limit ps" }
 eco_b0_slack
+b0_extent_clear $extent_obstructions
 orfs_write_db $::env(FLOW_ECO_ODB)
