@@ -128,12 +128,25 @@ $(B0_BUILD)/$(1)/slew.odb: $(B0_BUILD)/$(1)/hash/slew
 	  FLOW_B0_SETUP_FLOOR=$$(B0_SETUP_FLOOR) FLOW_A0_ODB=$(CURDIR)/build/$(1)/final.odb \
 	  FLOW_B0_KEEP_EXTENT=$$(call b0_keep_extent,$(1))
 
+# Setup on the post-route database's extracted wires: cells of the worst
+# path to their SLVT twins, with no routing (eco_b0_setup.tcl)
+$(B0_BUILD)/$(1)/hash/setup: flow-force | $(B0_BUILD)/$(1)/slew.odb
+	$$(call flow_stamp,$(B0_BUILD)/$(1)/slew.odb flow/lib/eco_b0_setup.tcl flow/lib/extract.tcl \
+	  constraints/$(1).func.sdc constraints/$(1).b0.func.sdc $$(B0_INPUTS_$(1)),$$(B0_SLEW_HOLD) $$(B0_SETUP_FLOOR))
+
+$(B0_BUILD)/$(1)/setup.odb: $(B0_BUILD)/$(1)/hash/setup
+	$$(call b0_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/extract.tcl RUN_LOG_NAME_STEM=setup_extract \
+	  FLOW_ODB=$(CURDIR)/$(B0_BUILD)/$(1)/slew.odb FLOW_SPEF=$(CURDIR)/$(B0_BUILD)/$(1)/slew.spef
+	$$(call b0_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_b0_setup.tcl RUN_LOG_NAME_STEM=eco_b0_setup \
+	  FLOW_ODB=$(CURDIR)/$(B0_BUILD)/$(1)/slew.odb FLOW_SPEF=$(CURDIR)/$(B0_BUILD)/$(1)/slew.spef \
+	  FLOW_ECO_ODB=$(CURDIR)/$$@ FLOW_B0_SLEW_HOLD=$$(B0_SLEW_HOLD) FLOW_B0_SETUP_FLOOR=$$(B0_SETUP_FLOOR)
+
 # Final database, netlist, parasitics and GDS, as for A0
-$(B0_BUILD)/$(1)/hash/final: flow-force | $(B0_BUILD)/$(1)/slew.odb
-	$$(call flow_stamp,$(B0_BUILD)/$(1)/slew.odb $$(call flow_final_inputs,$(1)) $$(B0_INPUTS_$(1)))
+$(B0_BUILD)/$(1)/hash/final: flow-force | $(B0_BUILD)/$(1)/setup.odb
+	$$(call flow_stamp,$(B0_BUILD)/$(1)/setup.odb $$(call flow_final_inputs,$(1)) $$(B0_INPUTS_$(1)))
 
 $(B0_BUILD)/$(1)/final.odb: $(B0_BUILD)/$(1)/hash/final
-	cp $(B0_BUILD)/$(1)/slew.odb $$(call b0_results,$(1))/5_route.odb
+	cp $(B0_BUILD)/$(1)/setup.odb $$(call b0_results,$(1))/5_route.odb
 	$$(call b0_orfs,$(1)) do-finish
 	$$(call b0_orfs,$(1)) do-gds
 	cp $$(call b0_results,$(1))/6_final.gds $(B0_BUILD)/$(1)/final.gds

@@ -1,0 +1,134 @@
+# ----------------------------------------------------------------------------
+# eco_b0_setup.tcl : setup on the post-route stage's extracted wires
+# ----------------------------------------------------------------------------
+
+# The post-route stage (eco_b0_slew.tcl) recovers setup before its splits
+# and hold buffers are routed, and reads its last figures on global-route
+# parasitics. In the release run the slice's stage read +12.0 ps of setup
+# there, routed one split and 292 changed nets, and sign-off then found
+# -2.5 ps at SS (u_queues.u_write_buffer.g_entry[0].slot[4] to
+# u_select.order_q[24]). Here, on the parasitics that extract.tcl took from
+# that stage's database, the combinational cells of the worst setup path
+# take their SLVT twins until setup at both corners reaches
+# FLOW_B0_SETUP_FLOOR. A twin has the same size and pin shapes, so no wire
+# changes and the database needs no routing. A swap stays unless hold at
+# the cell's output falls under FLOW_B0_SLEW_HOLD and under its value
+# before. The procedures below are those of the post-route stage; they are
+# repeated here so that this stage could be added without changing that
+# stage's script, which every level's post-route stamp reads.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(FLOW_ODB)
+
+set ::env(FLOW_SCAN_FREE) 1
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+source $::env(FLOW_LIB_DIR)/layer_rc.tcl
+if {![info exists ::env(FLOW_SPEF)] || ![file isfile $::env(FLOW_SPEF)]} {
+  utl::error FLW 970 "eco b0 setup: no SPEF of the post-route database given (FLOW_SPEF)"
+}
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(FLOW_SPEF)
+}
+set hold_floor $::env(FLOW_B0_SLEW_HOLD)
+set floor $::env(FLOW_B0_SETUP_FLOOR)
+
+# The SLVT twin of a master, if its size and pin shapes are the same
+proc eco_b0_twin {master} {
+  if {![regsub {_ASAP7_75t_(R|L)$} [$master getName] {_ASAP7_75t_SL} name]} { return "" }
+  set other [[ord::get_db] findMaster $name]
+  if {$other eq "NULL" || [$other getWidth] != [$master getWidth] || [$other getHeight] != [$master getHeight]} {
+    return ""
+  }
+  foreach mterm [$master getMTerms] {
+    set match [$other findMTerm [$mterm getName]]
+    if {$match eq "NULL"} { return "" }
+    set shapes {}
+    foreach term [list $mterm $match] {
+      set boxes {}
+      foreach mpin [$term getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      lappend shapes [lsort $boxes]
+    }
+    if {[lindex $shapes 0] ne [lindex $shapes 1]} { return "" }
+  }
+  return $other
+}
+
+# The worst hold slack at a cell's outputs
+proc eco_b0_hold {cell} {
+  set slack 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set value [get_property $pin slack_min]
+    if {$value ne "" && $value < $slack} { set slack $value }
+  }
+  return $slack
+}
+
+# The worst setup path's slack and pins, over both corners. A path found by
+# find_timing_paths is freed by the next search, so each is read at once.
+proc eco_b0_worst_setup {} {
+  set worst ""
+  foreach corner $::env(CORNERS) {
+    set path [lindex [find_timing_paths -path_delay max -corner $corner -sort_by_slack -group_path_count 1] 0]
+    if {$path eq ""} continue
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack [lmap point [get_property $path points] {get_full_name [get_property $point pin]}]]
+    }
+  }
+  return $worst
+}
+
+proc eco_b0_figures {label} {
+  puts "$label:"
+  foreach corner $::env(CORNERS) {
+    puts [format "  %-5s setup %8.2f ps  hold %8.2f ps" $corner \
+      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  }
+}
+eco_b0_figures "Post-route database on its extracted wires"
+
+set sped {}
+set tried [dict create]
+for {set pass 1} {$pass <= 200} {incr pass} {
+  lassign [eco_b0_worst_setup] slack pins
+  if {$slack eq "" || $slack >= $floor} break
+  set changed 0
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]] }
+    if {$pin eq "" || [get_property $pin direction] ne "output" || [sta::is_clock $pin]} continue
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} continue
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || [dict exists $tried [$inst getName]]} continue
+    dict set tried [$inst getName] 1
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master getType] eq "BLOCK"} continue
+    set twin [eco_b0_twin $master]
+    if {$twin eq ""} continue
+    set before [eco_b0_hold $cell]
+    $inst swapMaster $twin
+    if {[eco_b0_hold $cell] < $hold_floor && [eco_b0_hold $cell] < $before} {
+      $inst swapMaster $master
+      continue
+    }
+    lappend sped [$inst getName]
+    incr changed
+  }
+  if {!$changed} break
+}
+set slack [lindex [eco_b0_worst_setup] 0]
+utl::info FLW 971 "eco b0 setup: [llength $sped] cells to SLVT, worst setup [format %.2f $slack] ps (floor $floor ps): $sped"
+eco_b0_figures "After the swaps"
+if {$slack < 0} {
+  utl::warn FLW 972 "eco b0 setup: setup still negative after the swaps"
+}
+orfs_write_db $::env(FLOW_ECO_ODB)
