@@ -132,6 +132,10 @@ not committed.
   partitions' abstracts, setup on extracted wires) and its sign-off; the
   first part of the release run from a clean clone, whose partitions equal
   the signed-off ones.
+* r18_release_run.rst: the partitions' B0 routes kept inside their A0
+  extent, the post-route split placed between pins, the release run's A0
+  sign-off of all three levels and its partitions' B0 (the slice's setup
+  miss), and a first trial of the setup stage.
 
 The pictures of the placed levels are in pictures/ and short report excerpts
 in excerpts/. The pictures of the routed partitions are written by

@@ -21,27 +21,32 @@ datasheet is [doc/integration.rst](doc/integration.rst).
 ## Release
 
 Release 1.0 has not been made. Its run, `make signoff` from a clean clone
-with an empty build folder, is under way and not finished. In run r17 a
-clean clone built every level's A0 to GDS (the partitions side by side in
-3 h 3 min, then the top in 2 h 5 min), and each equals the signed-off build:
-netlists identical, SPEF identical but its date, GDS of the same geometry,
-the slice's and the top's final databases byte for byte, the merger's DEF
-identical. B0, the six sign-off runs and the own checks of that run remain.
-A0 is signed off at every level; B0 is built at every level and signed off
-at none (see Open). Figures are from the runs that the table names, on the
-flow of commit `90135b6` for the top's B0.
+with an empty build folder, is under way and not finished (runs r17 and
+r18). In run r17 the clone built every level's A0 to GDS, equal to the
+signed-off builds (netlists identical, SPEF identical but its date, GDS of
+the same geometry, the slice's and the top's final databases byte for
+byte). In run r18, resumed at commit `7008a73`, the clone's sign-off gave
+SIGNOFF PASS on the A0 of all three levels (slice 27 checks, merger 26,
+top 28), built both partitions' B0 with the flow of that commit, and gave
+SIGNOFF OPEN for the merger's B0 (its `tool:` rows alone) and SIGNOFF FAIL
+for the slice's B0 (setup -2.5 ps at SS, one endpoint). The top's B0 was
+still in its round when the figures below were written. A0 is signed off
+at every level; B0 at none (see Open). Figures are from the runs that the
+table names; this README was written at commit `78c754b`.
 
 - A0: `signoff run` gives SIGNOFF PASS at all three levels (the slice in run
   r4, the merger and the top in run r12, confirmed by `make signoff` in run
-  r13), and the project's own checks pass. The goals that the limits gained
-  at freeze (outline and latency) pass on the same databases (run r16).
-- B0: the partitions give SIGNOFF OPEN (runs r16 and r17): every check
+  r13 and in the clean clone in run r18), and the project's own checks
+  pass. The goals that the limits gained at freeze (outline and latency)
+  pass on the same databases (run r16).
+- B0: the partitions of runs r16 and r17 give SIGNOFF OPEN: every check
   passes but the transition check, which the timer applies to pins of the
   frozen clock tree with the data-path limit, listed as `tool:` rows. The
-  top's B0 (run r17) gives SIGNOFF FAIL with 27 checks passed: six data
-  pins over 90 ps and the partitions' A0 abstracts in its database (see
-  Open). Flat timing of B0 passes (func setup +9.9 ps, hold +2.5 ps with
-  the 10 ps uncertainty; shift hold +2.5 ps), and `make handoff` builds the
+  release run's slice B0 (run r18) misses setup by 2.5 ps at SS. The top's
+  B0 of run r17 gives SIGNOFF FAIL with 27 checks passed: six data pins
+  over 90 ps and the slice's A0 abstract in its database (see Open). Flat
+  timing of B0 passes (run r17: func setup +9.9 ps, hold +2.5 ps with the
+  10 ps uncertainty; shift hold +2.5 ps), and `make handoff` builds the
   views of both revisions.
 
 `signoff run --release` was not run. It cannot pass while any item below
@@ -115,6 +120,20 @@ Closed:
 
 Open:
 
+- run r18 (`runs/r18_release_run.rst`): the partitions' B0 stages now
+  route inside their A0 extent (the slice's B0 abstract ends at 98.834 um,
+  inside A0's 99.023), and the post-route split places its buffer between
+  the pins, outside partitions; the release run's top round on the B0
+  abstracts still kept 6 detailed-route violations from about its 33rd to
+  its 53rd iteration (cause not read), and its top B0 had not finished;
+- the release run's slice B0 misses setup at SS by 2.5 ps (sign-off; its
+  post-route stage read +12.0 ps on global-route parasitics). A setup
+  stage on extracted wires (`flow/lib/eco_b0_setup.tcl`) swapped 6 cells
+  in a first trial; its path search then read +11.87 ps while
+  `worst_slack` read -476.4 ps, not explained; not signed off. That stage
+  repeats three procedures of the post-route stage;
+- the B0 stamps read the A0 SPEF, whose date line differs in every build,
+  so B0 stages rerun after a clean A0 build even where nothing changed;
 - B0 at the top (run r17, sixth build, `runs/r17_b0_top.rst`): SIGNOFF
   FAIL with 27 checks passed (slack with setup +14.4 ps at SS and hold
   +3.3 ps at FF, DRC, LVS, equivalence, frozen, IR drop 1.87%) and two
