@@ -66,28 +66,17 @@ B0_INPUTS_tsm_top := $(foreach level,$(FLOW_PARTITIONS),$(B0_BUILD)/$(level)/fin
   $(B0_BUILD)/$(level)/views/$(level).lef $(B0_BUILD)/$(level)/views/$(level)_slow.lib \
   $(B0_BUILD)/$(level)/views/$(level)_fast.lib)
 
-# The round's starting database. A level with partitions starts from its A0
-# database read again on the B0 partitions' abstracts (b0_abstracts.tcl),
-# whose obstructions may reach further than A0's; a partition from its own.
-b0_start = $(if $(B0_INPUTS_$(1)),$(B0_BUILD)/$(1)/start.odb,build/$(1)/final.odb)
+# Every level's round starts from its own routed A0 database, on the
+# abstracts that A0 was made with. A level with partitions has its last
+# database put on the B0 partitions' abstracts before the final stage
+# (b0_abstracts.tcl), since a round started on them did not settle.
+b0_start = build/$(1)/final.odb
+b0_before_final = $(if $(B0_INPUTS_$(1)),$(B0_BUILD)/$(1)/abstracts.odb,$(B0_BUILD)/$(1)/setup.odb)
 
 define b0_level
 
 .PHONY: b0-$(1) b0-eco-$(1) b0-picture-$(1)
 b0-$(1): $(B0_BUILD)/$(1)/final.odb
-
-ifneq ($$(B0_INPUTS_$(1)),)
-$(B0_BUILD)/$(1)/hash/start: flow-force | build/$(1)/final.odb $$(B0_INPUTS_$(1))
-	$$(call flow_stamp,build/$(1)/final.odb flow/lib/b0_abstracts.tcl $$(B0_INPUTS_$(1)),)
-
-$(B0_BUILD)/$(1)/start.odb: $(B0_BUILD)/$(1)/hash/start
-	mkdir -p $$(call b0_results,$(1))
-	$$(call b0_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/b0_abstracts.tcl RUN_LOG_NAME_STEM=b0_abstracts_def \
-	  FLOW_B0_PHASE=def FLOW_ODB=$(CURDIR)/build/$(1)/final.odb FLOW_DEF=$(CURDIR)/$(B0_BUILD)/$(1)/start.def
-	$$(call b0_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/b0_abstracts.tcl RUN_LOG_NAME_STEM=b0_abstracts_db \
-	  FLOW_B0_PHASE=db FLOW_ODB=$(CURDIR)/build/$(1)/final.odb FLOW_DEF=$(CURDIR)/$(B0_BUILD)/$(1)/start.def \
-	  FLOW_OUT_ODB=$(CURDIR)/$$@
-endif
 
 # ECO on the A0 database and its parasitics
 b0-eco-$(1): $(B0_BUILD)/$(1)/eco.odb
@@ -141,12 +130,27 @@ $(B0_BUILD)/$(1)/setup.odb: $(B0_BUILD)/$(1)/hash/setup
 	  FLOW_ODB=$(CURDIR)/$(B0_BUILD)/$(1)/slew.odb FLOW_SPEF=$(CURDIR)/$(B0_BUILD)/$(1)/slew.spef \
 	  FLOW_ECO_ODB=$(CURDIR)/$$@ FLOW_B0_SLEW_HOLD=$$(B0_SLEW_HOLD) FLOW_B0_SETUP_FLOOR=$$(B0_SETUP_FLOOR)
 
+ifneq ($$(B0_INPUTS_$(1)),)
+# The setup stage's database on the B0 partitions' abstracts, read again
+# from DEF; the script fails where a B0 abstract obstructs more than A0's
+# or its pins differ
+$(B0_BUILD)/$(1)/hash/abstracts: flow-force | $(B0_BUILD)/$(1)/setup.odb $$(B0_INPUTS_$(1))
+	$$(call flow_stamp,$(B0_BUILD)/$(1)/setup.odb flow/lib/b0_abstracts.tcl $$(B0_INPUTS_$(1)),)
+
+$(B0_BUILD)/$(1)/abstracts.odb: $(B0_BUILD)/$(1)/hash/abstracts
+	$$(call b0_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/b0_abstracts.tcl RUN_LOG_NAME_STEM=b0_abstracts_def \
+	  FLOW_B0_PHASE=def FLOW_ODB=$(CURDIR)/$(B0_BUILD)/$(1)/setup.odb FLOW_DEF=$(CURDIR)/$(B0_BUILD)/$(1)/abstracts.def
+	$$(call b0_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/b0_abstracts.tcl RUN_LOG_NAME_STEM=b0_abstracts_db \
+	  FLOW_B0_PHASE=db FLOW_ODB=$(CURDIR)/$(B0_BUILD)/$(1)/setup.odb FLOW_DEF=$(CURDIR)/$(B0_BUILD)/$(1)/abstracts.def \
+	  FLOW_OUT_ODB=$(CURDIR)/$$@
+endif
+
 # Final database, netlist, parasitics and GDS, as for A0
-$(B0_BUILD)/$(1)/hash/final: flow-force | $(B0_BUILD)/$(1)/setup.odb
-	$$(call flow_stamp,$(B0_BUILD)/$(1)/setup.odb $$(call flow_final_inputs,$(1)) $$(B0_INPUTS_$(1)))
+$(B0_BUILD)/$(1)/hash/final: flow-force | $$(call b0_before_final,$(1))
+	$$(call flow_stamp,$$(call b0_before_final,$(1)) $$(call flow_final_inputs,$(1)) $$(B0_INPUTS_$(1)))
 
 $(B0_BUILD)/$(1)/final.odb: $(B0_BUILD)/$(1)/hash/final
-	cp $(B0_BUILD)/$(1)/setup.odb $$(call b0_results,$(1))/5_route.odb
+	cp $$(call b0_before_final,$(1)) $$(call b0_results,$(1))/5_route.odb
 	$$(call b0_orfs,$(1)) do-finish
 	$$(call b0_orfs,$(1)) do-gds
 	cp $$(call b0_results,$(1))/6_final.gds $(B0_BUILD)/$(1)/final.gds

@@ -15,7 +15,7 @@ mkdir -p "$log"
 summary=$log/summary.txt
 # The summary is appended to, so that a run that a stop ended and make then
 # resumed keeps the record of each part, under its start time and commit.
-echo "start $(date -u '+%Y-%m-%d %H:%M') UTC, commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown)" >> "$summary"
+echo "start $(date -u '+%Y-%m-%d %H:%M') UTC, commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown)${SIGNOFF_SKIP:+, SIGNOFF_SKIP=$SIGNOFF_SKIP}" >> "$summary"
 failed=0
 
 # step NAME COMMAND...: runs the command, logs it and returns its status
@@ -34,7 +34,16 @@ step() {
 # signoff_step CONFIG JOBS: one sign-off run, which writes its figures to
 # runs/signoff.csv. The runs follow one another, never side by side, so
 # that no two write that file at once.
+#
+# SIGNOFF_SKIP names configurations whose sign-off a resumed run leaves out,
+# since an earlier part of the same run signed them off and their databases
+# have not changed since; the summary says so, and a skipped run counts
+# neither as a pass nor as a fail.
 signoff_step() {
+  if [[ " ${SIGNOFF_SKIP:-} " == *" $1 "* ]]; then
+    echo "skip  signoff-$1 (SIGNOFF_SKIP: signed off in an earlier part of this run)" | tee -a "$summary"
+    return 0
+  fi
   step "signoff-$1" signoff run "signoff/$1.toml" -j "$2" --record || failed=1
   grep -h "^SIGNOFF" "$log/signoff-$1.log" | tee -a "$summary"
 }

@@ -86,11 +86,23 @@ proc eco_b0_worst_setup {} {
   return $worst
 }
 
+# The figures come from a path search. worst_slack, read after swapMaster
+# in the first trial of this stage on the slice, gave -476.39 ps at SS and
+# -268.34 ps at FF, where the path search gave +11.87 ps and a new session
+# on the written database gave +11.87 ps and +290.23 ps (run r19).
+proc eco_b0_slack {corner delay} {
+  set path [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack -group_path_count 1] 0]
+  if {$path eq ""} {
+    utl::error FLW 959 "eco b0 setup: no $delay path at corner $corner"
+  }
+  return [get_property $path slack]
+}
+
 proc eco_b0_figures {label} {
   puts "$label:"
   foreach corner $::env(CORNERS) {
     puts [format "  %-5s setup %8.2f ps  hold %8.2f ps" $corner \
-      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+      [eco_b0_slack $corner max] [eco_b0_slack $corner min]]
   }
 }
 eco_b0_figures "Post-route database on its extracted wires"
