@@ -33,7 +33,7 @@ TEST ?= workload
 
 $(BUILD)/sim/Vtsm_tb: $(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS)
 	mkdir -p $(BUILD)/sim
-	verilator --binary --timing -j 4 -Wno-fatal --top-module tsm_tb -Itb \
+	verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps --top-module tsm_tb -Itb \
 	  -Mdir $(BUILD)/sim -o Vtsm_tb $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES)
 
 sim: $(BUILD)/sim/Vtsm_tb
