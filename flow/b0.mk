@@ -102,7 +102,7 @@ $(B0_BUILD)/$(1)/eco.odb: $(B0_BUILD)/$(1)/hash/eco
 # cells of the same layout, a net still over it is split, and hold under the
 # margin gets buffers, with only the changed nets routed again
 $(B0_BUILD)/$(1)/hash/slew: flow-force | $(B0_BUILD)/$(1)/eco.odb
-	$$(call flow_stamp,$(B0_BUILD)/$(1)/eco.odb build/$(1)/final.odb flow/lib/eco_b0_slew.tcl flow/lib/extract.tcl \
+	$$(call flow_stamp,$(B0_BUILD)/$(1)/eco.odb build/$(1)/final.odb flow/lib/eco_b0_slew.tcl flow/lib/eco_b0_common.tcl flow/lib/extract.tcl \
 	  flow/lib/b0_extent.tcl constraints/$(1).func.sdc constraints/$(1).b0.func.sdc $$(B0_INPUTS_$(1)), \
 	  $$(B0_SLEW_SWAP_MARGIN) $$(B0_SLEW_HOLD) $$(B0_HOLD_MARGIN_$(1)) $$(B0_SETUP_MARGIN) $$(B0_SETUP_FLOOR) \
 	  $$(call b0_keep_extent,$(1)))
@@ -120,7 +120,7 @@ $(B0_BUILD)/$(1)/slew.odb: $(B0_BUILD)/$(1)/hash/slew
 # Setup on the post-route database's extracted wires: cells of the worst
 # path to their SLVT twins, with no routing (eco_b0_setup.tcl)
 $(B0_BUILD)/$(1)/hash/setup: flow-force | $(B0_BUILD)/$(1)/slew.odb
-	$$(call flow_stamp,$(B0_BUILD)/$(1)/slew.odb flow/lib/eco_b0_setup.tcl flow/lib/extract.tcl \
+	$$(call flow_stamp,$(B0_BUILD)/$(1)/slew.odb flow/lib/eco_b0_setup.tcl flow/lib/eco_b0_common.tcl flow/lib/extract.tcl \
 	  constraints/$(1).func.sdc constraints/$(1).b0.func.sdc $$(B0_INPUTS_$(1)),$$(B0_SLEW_HOLD) $$(B0_SETUP_FLOOR))
 
 $(B0_BUILD)/$(1)/setup.odb: $(B0_BUILD)/$(1)/hash/setup

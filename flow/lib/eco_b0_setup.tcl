@@ -13,9 +13,8 @@
 # FLOW_B0_SETUP_FLOOR. A twin has the same size and pin shapes, so no wire
 # changes and the database needs no routing. A swap stays unless hold at
 # the cell's output falls under FLOW_B0_SLEW_HOLD and under its value
-# before. The procedures below are those of the post-route stage; they are
-# repeated here so that this stage could be added without changing that
-# stage's script, which every level's post-route stamp reads.
+# before. The procedures that it shares with the post-route stage are in
+# eco_b0_common.tcl.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -36,55 +35,7 @@ foreach corner $::env(CORNERS) {
 set hold_floor $::env(FLOW_B0_SLEW_HOLD)
 set floor $::env(FLOW_B0_SETUP_FLOOR)
 
-# The SLVT twin of a master, if its size and pin shapes are the same
-proc eco_b0_twin {master} {
-  if {![regsub {_ASAP7_75t_(R|L)$} [$master getName] {_ASAP7_75t_SL} name]} { return "" }
-  set other [[ord::get_db] findMaster $name]
-  if {$other eq "NULL" || [$other getWidth] != [$master getWidth] || [$other getHeight] != [$master getHeight]} {
-    return ""
-  }
-  foreach mterm [$master getMTerms] {
-    set match [$other findMTerm [$mterm getName]]
-    if {$match eq "NULL"} { return "" }
-    set shapes {}
-    foreach term [list $mterm $match] {
-      set boxes {}
-      foreach mpin [$term getMPins] {
-        foreach box [$mpin getGeometry] {
-          lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-      }
-      lappend shapes [lsort $boxes]
-    }
-    if {[lindex $shapes 0] ne [lindex $shapes 1]} { return "" }
-  }
-  return $other
-}
-
-# The worst hold slack at a cell's outputs
-proc eco_b0_hold {cell} {
-  set slack 1e9
-  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
-    set value [get_property $pin slack_min]
-    if {$value ne "" && $value < $slack} { set slack $value }
-  }
-  return $slack
-}
-
-# The worst setup path's slack and pins, over both corners. A path found by
-# find_timing_paths is freed by the next search, so each is read at once.
-proc eco_b0_worst_setup {} {
-  set worst ""
-  foreach corner $::env(CORNERS) {
-    set path [lindex [find_timing_paths -path_delay max -corner $corner -sort_by_slack -group_path_count 1] 0]
-    if {$path eq ""} continue
-    set slack [get_property $path slack]
-    if {$worst eq "" || $slack < [lindex $worst 0]} {
-      set worst [list $slack [lmap point [get_property $path points] {get_full_name [get_property $point pin]}]]
-    }
-  }
-  return $worst
-}
+source [file join $::env(FLOW_LIB_DIR) eco_b0_common.tcl]
 
 # The figures come from a path search. worst_slack, read after swapMaster
 # in the first trial of this stage on the slice, gave -476.39 ps at SS and

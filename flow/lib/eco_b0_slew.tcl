@@ -64,38 +64,7 @@ proc eco_b0_net_of {name pin} {
   return $net
 }
 
-# The SLVT twin of a master, if its size and pin shapes are the same
-proc eco_b0_twin {master} {
-  if {![regsub {_ASAP7_75t_(R|L)$} [$master getName] {_ASAP7_75t_SL} name]} { return "" }
-  set other [[ord::get_db] findMaster $name]
-  if {$other eq "NULL" || [$other getWidth] != [$master getWidth] || [$other getHeight] != [$master getHeight]} {
-    return ""
-  }
-  foreach mterm [$master getMTerms] {
-    set match [$other findMTerm [$mterm getName]]
-    if {$match eq "NULL"} { return "" }
-    foreach term [list $mterm $match] {
-      set boxes {}
-      foreach mpin [$term getMPins] {
-        foreach box [$mpin getGeometry] {
-          lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-      }
-      lappend shapes [lsort $boxes]
-    }
-    if {[lindex $shapes end] ne [lindex $shapes end-1]} { return "" }
-  }
-  return $other
-}
-
-proc eco_b0_hold {cell} {
-  set slack 1e9
-  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
-    set value [get_property $pin slack_min]
-    if {$value ne "" && $value < $slack} { set slack $value }
-  }
-  return $slack
-}
+source [file join $::env(FLOW_LIB_DIR) eco_b0_common.tcl]
 
 proc eco_b0_slack {} {
   foreach corner $::env(CORNERS) {
@@ -158,6 +127,12 @@ foreach entry [eco_b0_slow_pins $limit] {
   if {$pin eq ""} continue
   set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
   if {$driver eq ""} continue
+  # Only a combinational driver's output slew follows its inputs' slews. A
+  # partition's or a flip-flop's output does not: on the top's release
+  # database, 568 drivers of a slice's inputs were swapped for a merger pin
+  # that the slice drives, and none of them could help (run r19).
+  set driver_master [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getMaster]
+  if {[$driver_master getType] eq "BLOCK" || [$driver_master isSequential]} continue
   foreach input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
     set net [get_nets -quiet -of_objects $input]
     if {$net eq "" || [sta::is_clock $input]} continue
@@ -190,20 +165,7 @@ utl::info FLW 996 "eco b0 slew: $faster drivers ahead of slow drivers swapped"
 # missed setup at SS by 24.3 ps from ing2_valid into
 # u_ingress2.slice_flit[55], a path on which the round's transition repair
 # had put repeaters; the round repairs setup there only before routing.
-# The worst setup path's slack and pins, over both corners. A path found by
-# find_timing_paths is freed by the next search, so each is read at once.
-proc eco_b0_worst_setup {} {
-  set worst ""
-  foreach corner $::env(CORNERS) {
-    set path [lindex [find_timing_paths -path_delay max -corner $corner -sort_by_slack -group_path_count 1] 0]
-    if {$path eq ""} continue
-    set slack [get_property $path slack]
-    if {$worst eq "" || $slack < [lindex $worst 0]} {
-      set worst [list $slack [lmap point [get_property $path points] {get_full_name [get_property $point pin]}]]
-    }
-  }
-  return $worst
-}
+# (eco_b0_worst_setup is in eco_b0_common.tcl)
 set floor $::env(FLOW_B0_SETUP_FLOOR)
 set sped {}
 set tried [dict create]
