@@ -373,33 +373,34 @@ data-net transition limit   120 ps  90 ps (clock nets keep 120 ps)
 everything else             as A0   as A0
 ==========================  ======  =======================================
 
-The results of both revisions are compared in the following table. The A0
-column is from run r13, the B0 column from run r16 for the partitions and
-from run r17 (the sixth B0 build, which fails sign-off, section 10) for
-the top.
+The results of both revisions are compared in the following table. Both
+columns are from the release run (runs r18 and r19): the A0 figures equal
+those of run r13 on the same databases, and the B0 figures come from the
+B0 sign-offs and own checks of run r19, each of which gave SIGNOFF OPEN
+(section 10).
 
-======================================  ======  ========================  =======
+======================================  ======  ========================  =======================
 Figure                                  Level   A0                        B0
-======================================  ======  ========================  =======
-setup slack at SS                       slice   +6.6 ps (estimate)        +7.5 ps
+======================================  ======  ========================  =======================
+setup slack at SS                       slice   +6.6 ps (estimate)        +11.9 ps (estimate)
 setup slack at SS                       merger  +202.3 ps                 +200.5 ps
-setup slack at SS                       top     +25.4 ps                  +14.4 ps
-hold slack at FF                        slice   +2.9 ps                   +5.5 ps
+setup slack at SS                       top     +25.4 ps                  +14.2 ps
+hold slack at FF                        slice   +2.9 ps                   +5.6 ps
 hold slack at FF                        merger  +5.5 ps                   +5.4 ps
-hold slack at FF                        top     +7.0 ps                   +3.3 ps
-flat setup slack at SS                  all     +9.1 ps                   +9.9 ps
-flat hold slack at FF                   all     +1.6 ps                   +2.5 ps
-``trace_clk`` mean arrival at SS        top     504.8 ps                  not read
-``trace_clk`` port skew at SS           top     35.1 ps                   34.5 ps
+hold slack at FF                        top     +7.0 ps                   +3.4 ps
+flat setup slack at SS                  all     +9.1 ps                   +14.2 ps
+flat hold slack at FF                   all     +1.6 ps                   +3.4 ps
+``trace_clk`` mean arrival at SS        top     504.8 ps                  505 ps
+``trace_clk`` port skew at SS           top     35.1 ps                   32.4 ps
 power at TT                             top     145.10 mW (estimate)      145.22 mW (estimate)
 IR drop                                 top     1.87% (estimate)          1.87% (estimate)
-routed cells                            slice   59,334                    60,445
+routed cells                            slice   59,334                    60,457
 routed cells                            merger  31,939                    32,489
-routed cells                            top     16,456                    16,648
-cells added or resized                  slice   0                         2.14%
+routed cells                            top     16,456                    16,655
+cells added or resized                  slice   0                         2.13%
 cells added or resized                  merger  0                         1.92%
-cells added or resized                  top     0                         4.48%
-======================================  ======  ========================  =======
+cells added or resized                  top     0                         2.16%
+======================================  ======  ========================  =======================
 
 The slice's setup figure ends at an SRAM input, so it is an estimate. The
 B0 measurement on the A0 finals in run r13 found 29, 11 and 36 nets over
@@ -412,17 +413,18 @@ slice, 1,596 in the merger and 822 in the top.
 
 The following items are open or were not checked.
 
-- B0 is not signed off at any level. The B0 partitions fail only
-  sign-off's transition check, on pins of the frozen clock tree, which the
-  timer holds to the data-path limit (runs r16 and r17). The top's sixth
-  B0 build (run r17) fails two checks: six data pins over 90 ps at SS (the
-  worst ``eco_b0_split_4/A`` at 157.2 ps, on slice 0's output
-  ``cand_pkt[44]``), and the partitions' abstracts in its database, which
-  are A0's. Its hand-off views are those of that build. Flat timing of B0
-  passes (run r17).
-- The B0 slice's abstract obstructs M1 to M6 and the implant layers up to
-  81 nm further at its north edge than A0's (y 99.104 um against
-  99.023 um); its pins are those of A0.
+- B0 is not signed off at any level. Each B0 level gives SIGNOFF OPEN
+  in the release run (run r19): the transition check fails only on pins
+  of the frozen A0 clock tree, which the timer holds to the data-path
+  limit of 90 ps (at SS up to 119.5 ps in the slice, 91.3 ps in the
+  merger and 99.6 ps at the top; no data pin is over at any level), and
+  the top's levels check follows the partitions. The slice's clock pins
+  read 108.0 ps at most in A0 and 119.5 ps in B0, where their net's
+  extracted capacitance rose from 30.4 to 32.6 fF beside the B0 wires.
+- The B0 partitions' abstracts obstruct no more than A0's (the slice's
+  ends at y 98.834 um, A0's at 99.023 um), and their pins are A0's; the
+  top's B0 is routed on A0's abstracts and then put on the B0 ones, with
+  both facts checked by the flow (run r19).
 - The memories' layouts are empty cells in the GDS, and their timing and
   power views are typical only, so every figure that rests on them is an
   estimate.
@@ -442,8 +444,9 @@ The following items are open or were not checked.
   spacing marker between ``bcast_time[10]`` and slice 3, where the net has
   no M6 shape. Its cause was not found. Sign-off's routing, DRC and LVS
   checks pass.
-- B0 has not been built from a clean clone; every A0 level has (run r17),
-  and equals the signed-off layouts.
+- The release run built both revisions from a clean clone (runs r17 to
+  r19); its A0 equals the signed-off layouts, and its B0 is the one
+  described here.
 - One mutant of the slice's order select survives in every CI run.
   ``make formal`` proves that it changes no output of the order select
   except a bound that lies before every packet in the unit, and that the

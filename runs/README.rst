@@ -136,6 +136,12 @@ not committed.
   extent, the post-route split placed between pins, the release run's A0
   sign-off of all three levels and its partitions' B0 (the slice's setup
   miss), and a first trial of the setup stage.
+* r19_release_run.rst: the release run finished: the setup stage's stale
+  figures explained, the top's B0 routed on A0's abstracts and put on the
+  B0 ones before its final stage, the post-route stage's fan-in swaps kept
+  to combinational drivers; B0 of every level SIGNOFF OPEN under its
+  ``tool:`` rows alone, with own checks, flat timing and hand-off; release
+  1.0.
 
 The pictures of the placed levels are in pictures/ and short report excerpts
 in excerpts/. The pictures of the routed partitions are written by

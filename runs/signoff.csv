@@ -25,9 +25,9 @@ tsm_merger_b0,core_area_um2,9127.78
 tsm_merger_b0,die_area_um2,9598.07
 tsm_merger_b0,excepted_endpoints,0
 tsm_merger_b0,exceptions,2
-tsm_merger_b0,hold_slack_ns,0.005394
+tsm_merger_b0,hold_slack_ns,0.005395
 tsm_merger_b0,period_ns,1.111
-tsm_merger_b0,power_mw,4.55484
+tsm_merger_b0,power_mw,4.55474
 tsm_merger_b0,setup_slack_ns,0.200451
 tsm_merger_b0,synth_cells,23715
 tsm_merger_b0,timed_endpoints,22058
@@ -48,23 +48,23 @@ tsm_slice,setup_slack_ns,0.006579
 tsm_slice,synth_cells,49096
 tsm_slice,timed_endpoints,27904
 tsm_slice,wire_length_um,312575
-tsm_slice_b0,b0_changed_cells_pct,2.14043
+tsm_slice_b0,b0_changed_cells_pct,2.12526
 tsm_slice_b0,bench_egress_packets_per_cycle,1
 tsm_slice_b0,bench_latency_max_cycles,16
 tsm_slice_b0,bench_workload_window_end_ns,4812.9
 tsm_slice_b0,bench_workload_window_start_ns,1479.9
-tsm_slice_b0,cell_area_um2,7526.9
+tsm_slice_b0,cell_area_um2,7527.42
 tsm_slice_b0,core_area_um2,17468
 tsm_slice_b0,die_area_um2,18070.8
 tsm_slice_b0,excepted_endpoints,0
 tsm_slice_b0,exceptions,2
-tsm_slice_b0,hold_slack_ns,0.005478
+tsm_slice_b0,hold_slack_ns,0.005619
 tsm_slice_b0,period_ns,1.111
-tsm_slice_b0,power_mw,29.7307
-tsm_slice_b0,setup_slack_ns,0.00747
+tsm_slice_b0,power_mw,29.7329
+tsm_slice_b0,setup_slack_ns,0.011869
 tsm_slice_b0,synth_cells,49096
 tsm_slice_b0,timed_endpoints,27904
-tsm_slice_b0,wire_length_um,312732
+tsm_slice_b0,wire_length_um,312794
 tsm_top,bench_egress_packets_per_cycle,1
 tsm_top,bench_latency_max_cycles,16
 tsm_top,bench_workload_window_end_ns,4812.9
@@ -82,21 +82,21 @@ tsm_top,setup_slack_ns,0.025359
 tsm_top,synth_cells,8129
 tsm_top,timed_endpoints,10116
 tsm_top,wire_length_um,322646
-tsm_top_b0,b0_changed_cells_pct,4.48469
+tsm_top_b0,b0_changed_cells_pct,2.15727
 tsm_top_b0,bench_egress_packets_per_cycle,1
 tsm_top_b0,bench_latency_max_cycles,16
 tsm_top_b0,bench_workload_window_end_ns,4812.9
 tsm_top_b0,bench_workload_window_start_ns,1479.9
-tsm_top_b0,cell_area_um2,2075.08
+tsm_top_b0,cell_area_um2,2076.05
 tsm_top_b0,core_area_um2,100538
 tsm_top_b0,die_area_um2,101995
 tsm_top_b0,excepted_endpoints,348
 tsm_top_b0,exceptions,13
-tsm_top_b0,hold_slack_ns,0.003273
+tsm_top_b0,hold_slack_ns,0.003405
 tsm_top_b0,max_delays_ns,1.111
 tsm_top_b0,period_ns,1.111
-tsm_top_b0,power_mw,145.224
-tsm_top_b0,setup_slack_ns,0.014444
+tsm_top_b0,power_mw,145.218
+tsm_top_b0,setup_slack_ns,0.014187
 tsm_top_b0,synth_cells,8129
 tsm_top_b0,timed_endpoints,10116
-tsm_top_b0,wire_length_um,322589
+tsm_top_b0,wire_length_um,322668

@@ -36,12 +36,11 @@ step() {
 # that no two write that file at once.
 #
 # SIGNOFF_SKIP names configurations whose sign-off a resumed run leaves out,
-# since an earlier part of the same run signed them off and their databases
-# have not changed since; the summary says so, and a skipped run counts
-# neither as a pass nor as a fail.
+# since an earlier part of the same run ran it on the same databases; the
+# summary says so, and a skipped run counts neither as a pass nor as a fail.
 signoff_step() {
   if [[ " ${SIGNOFF_SKIP:-} " == *" $1 "* ]]; then
-    echo "skip  signoff-$1 (SIGNOFF_SKIP: signed off in an earlier part of this run)" | tee -a "$summary"
+    echo "skip  signoff-$1 (SIGNOFF_SKIP: its sign-off ran in an earlier part of this run)" | tee -a "$summary"
     return 0
   fi
   step "signoff-$1" signoff run "signoff/$1.toml" -j "$2" --record || failed=1

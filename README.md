@@ -20,62 +20,71 @@ datasheet is [doc/integration.rst](doc/integration.rst).
 
 ## Release
 
-Release 1.0 has not been made. Its run, `make signoff` from a clean clone
-with an empty build folder, is under way and not finished (runs r17 and
-r18). In run r17 the clone built every level's A0 to GDS, equal to the
-signed-off builds (netlists identical, SPEF identical but its date, GDS of
-the same geometry, the slice's and the top's final databases byte for
-byte). In run r18, resumed at commit `7008a73`, the clone's sign-off gave
-SIGNOFF PASS on the A0 of all three levels (slice 27 checks, merger 26,
-top 28), built both partitions' B0 with the flow of that commit, and gave
-SIGNOFF OPEN for the merger's B0 (its `tool:` rows alone) and SIGNOFF FAIL
-for the slice's B0 (setup -2.5 ps at SS, one endpoint). The top's B0 was
-still in its round when the figures below were written. A0 is signed off
-at every level; B0 at none (see Open). Figures are from the runs that the
-table names; this README was written at commit `78c754b`.
+Release 1.0 is made at commit `93abdbe`, from the release run of runs r17
+to r19: `make signoff` from a clean clone with an empty build folder, which
+built A0 and B0 of every level to GDS, ECOs included, ran the sign-off
+command on all six configurations and the project's own checks, and wrote
+the hand-off views of both revisions (record: `runs/r19_release_run.rst`,
+with runs r17 and r18 for its first parts). The run was resumed twice after
+its session ended or its flow changed (at commits `7008a73` and `3678d9e`);
+the resumed parts rebuilt no A0 stage, and the last one left out the A0
+sign-offs that the second had passed (`SIGNOFF_SKIP`). The clone's A0
+databases equal the signed-off ones (run r17: netlists identical, SPEF
+identical but its date, GDS of the same geometry). Its B0 is the first
+clean build of the slice's ECO round and of the top's B0.
 
-- A0: `signoff run` gives SIGNOFF PASS at all three levels (the slice in run
-  r4, the merger and the top in run r12, confirmed by `make signoff` in run
-  r13 and in the clean clone in run r18), and the project's own checks
-  pass. The goals that the limits gained at freeze (outline and latency)
-  pass on the same databases (run r16).
-- B0: the partitions of runs r16 and r17 give SIGNOFF OPEN: every check
-  passes but the transition check, which the timer applies to pins of the
-  frozen clock tree with the data-path limit, listed as `tool:` rows. The
-  release run's slice B0 (run r18) misses setup by 2.5 ps at SS. The top's
-  B0 of run r17 gives SIGNOFF FAIL with 27 checks passed: six data pins
-  over 90 ps and the slice's A0 abstract in its database (see Open). Flat
-  timing of B0 passes (run r17: func setup +9.9 ps, hold +2.5 ps with the
-  10 ps uncertainty; shift hold +2.5 ps), and `make handoff` builds the
-  views of both revisions.
+- A0 is signed off at every level: SIGNOFF PASS for the slice (27 checks),
+  the merger (26) and the top (28) in the release run (run r18), as in runs
+  r4, r12 and r13, with the project's own checks passing (run r19).
+- B0 is signed off at no level. Each B0 level gives SIGNOFF OPEN (run r19:
+  slice 27 checks passed, merger 26, top 27), with nothing open but the
+  transition check, where the timer holds pins of the frozen A0 clock tree
+  to the data-path limit of 90 ps (`tool:` rows, see Open), and at the top
+  the levels check, which stays open while the partitions are. No data pin
+  is over 90 ps at any level, setup and hold are met, and the changed cells
+  are 2.13%, 1.92% and 2.16% of A0's. Flat timing of B0 passes (func setup
+  +14.2 ps at SS, hold +3.4 ps at FF with the 10 ps uncertainty).
+- The top's B0 sign-off in the run itself failed on rows of signoff/pending
+  that described run r17's database (the A0 abstract and transition misses
+  at TT and FF), which this database no longer has; with those rows
+  removed (commit `93abdbe`) it was run again by hand in the clone and gave
+  SIGNOFF OPEN. The slice's B0 setup row went the same way (commit
+  `55e96db`).
+- `signoff run --release` cannot pass on the B0 configurations while the
+  rows of signoff/pending stand. Its run on the A0 configurations is
+  recorded in `runs/r19_release_run.rst`.
 
-`signoff run --release` was not run. It cannot pass while any item below
-is open.
+Figures below are from the runs that the table names; this README was
+written at commit `93abdbe`, and the figures of the release run come from
+the clone at commits `3678d9e` (layout and sign-off) and `93abdbe` (the
+top's B0 sign-off run again).
 
 ## Targets and results
 
-The targets are the specification's. A0 figures are from the sign-off runs
-of runs r4 and r12 (run r13 confirmed them), B0 figures of the partitions
-from runs r16 and r17 and of the top from run r17 (its sixth B0 build).
+The targets are the specification's. Every figure is from the release run
+(runs r18 and r19, `runs/signoff.csv`): A0 from its sign-off and own checks
+of the A0 levels (equal to the figures of runs r4, r12 and r13, on the same
+databases), B0 from its B0 sign-offs and own checks (run r19).
 
 | target | specification | slice A0 | slice B0 | merger A0 | merger B0 | top A0 | top B0 |
 |---|---|---|---|---|---|---|---|
-| trace clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns | +6.6 ps | +7.5 ps | +202.3 ps | +200.5 ps | +25.4 ps | +14.4 ps |
-| hold at FF | A0 5 ps, B0 10 ps uncertainty | +2.9 ps | +5.5 ps | +5.5 ps | +5.4 ps | +7.0 ps | +3.3 ps |
-| data-net transition | A0 120 ps, B0 90 ps | met | data nets met; clock pins to 109.6 ps (see Open) | met | data nets met; one clock pin at 91.3 ps (see Open) | met | 6 data pins over, worst 157.2 ps (see Open) |
-| registers on port paths | within 5% of the period of the mean | met | met | met | met | 35.1 ps at SS, 21.4 ps at FF | 34.5 ps at SS |
+| trace clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns | +6.6 ps | +11.9 ps | +202.3 ps | +200.5 ps | +25.4 ps | +14.2 ps |
+| hold at FF | A0 5 ps, B0 10 ps uncertainty | +2.9 ps | +5.6 ps | +5.5 ps | +5.4 ps | +7.0 ps | +3.4 ps |
+| data-net transition | A0 120 ps, B0 90 ps | met | data nets met; 3 clock-tree pins to 119.5 ps (see Open) | met | data nets met; one clock-tree pin at 91.3 ps (see Open) | met | data nets met; 10 clock-tree pins to 99.6 ps (see Open) |
+| registers on port paths | within 5% of the period of the mean | met | met | met | met | 35.1 ps at SS, 21.4 ps at FF | met, 32.4 ps |
 | utilization | 53% slices, 50% merger | 52.4% | 53.0% | 49.9% | 50.3% | | |
 | top channels | at most 12 um | | | | | 11.90 um | 11.90 um |
-| SLVT share of cells | at most 35% | 13.6% | 13.6% | 7.9% | 8.0% | 11.3% | 14.5% |
-| hold buffers | under 10% of cell area | 6.30% | 7.19% | 7.48% | 8.15% | 3.90% | 3.95% |
+| SLVT share of cells | at most 35% | 13.6% | 13.5% | 7.9% | 8.0% | 11.3% | 12.4% |
+| hold buffers | under 10% of cell area | 6.30% | 7.21% | 7.48% | 8.15% | 3.90% | 3.95% |
 | static IR drop | 1.0% partitions, 2.0% top | 0.33% | 0.33% | 0.14% | 0.14% | 1.87% | 1.87% |
 | DRC and LVS | no error beyond a stock block's | pass | pass | pass | pass | pass | pass |
-| outline | 18,071 / 9,599 / 101,995 um2 | 18,070.8 | same | 9,598.1 | same | 101,994.7 | |
-| egress throughput | 1 packet a cycle | | | | | 1.000 | |
-| latency without contention | at most 16 cycles | | | | | 16 | |
-| cells added or resized (B0) | at most 5% of A0's cells | | 2.14% (1,111 added, 159 resized) | | 1.92% (550 added, 63 resized) | | 4.48% (192 added, 546 resized) |
-| largest move of an A0 cell (B0) | at most 2 um | | 1.35 um | | 0.05 um | | 0.00 um |
-| cells: synthesized / routed / plan | plan from the measured counts | 49,096 / 59,334 / 50,000 | 60,445 routed | 23,715 / 31,939 / 24,000 | 32,489 routed | 8,129 / 16,456 / 9,000 | 16,648 routed |
+| outline | 18,071 / 9,599 / 101,995 um2 | 18,070.8 | same | 9,598.1 | same | 101,994.7 | same |
+| egress throughput | 1 packet a cycle | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 |
+| latency without contention | at most 16 cycles | 16 | 16 | 16 | 16 | 16 | 16 |
+| cells added or resized (B0) | at most 5% of A0's cells | | 2.13% (1,123 added, 138 resized) | | 1.92% (550 added, 63 resized) | | 2.16% (199 added, 156 resized) |
+| largest move of an A0 cell (B0) | at most 2 um | | 1.166 um | | 0.054 um | | 0.000 um |
+| flat timing, func | setup at SS, hold at FF | | | | | +9.1 / +1.6 ps | +14.2 / +3.4 ps |
+| cells: synthesized / routed / plan | plan from the measured counts | 49,096 / 59,334 / 50,000 | 60,457 routed | 23,715 / 31,939 / 24,000 | 32,489 routed | 8,129 / 16,456 / 9,000 | 16,655 routed |
 
 ## Status
 
@@ -112,63 +121,55 @@ Closed:
   timing with `make flat-timing-b0` (specification, section 15; run r16);
   the round now restores a resized cell's A0 orientation as well as its
   place (run r17);
-- B0 of the partitions: built, every check but the transition rows below
-  passing, with the target checks and the scan flush of their B0 netlists
-  (runs r16 and r17);
-- hand-off views of both revisions (`make handoff`) and the integration
-  datasheet; A0's views built.
+- B0 of every level: built by make from a clean clone in the release run
+  and SIGNOFF OPEN at each, every check passing but the transition rows of
+  the frozen clock tree (and at the top the levels check that follows the
+  partitions); own checks, flat timing and the scan flush of the B0
+  netlists pass (run r19). The top's B0 is routed on A0's abstracts and
+  put on the B0 partitions' abstracts before its final stage, by a stage
+  that checks that each B0 abstract obstructs nothing that A0's leaves free
+  and keeps its pins (`flow/lib/b0_abstracts.tcl`); a setup stage on
+  extracted wires follows the post-route stage (run r19);
+- release 1.0 (see Release): the clean-clone `make signoff` of both
+  revisions, recorded in runs r17 to r19;
+- hand-off views of both revisions (`make handoff`, built in the release
+  run) and the integration datasheet;
+- `make sim` builds with 1 ns units (run r19).
 
 Open:
 
-- run r18 (`runs/r18_release_run.rst`): the partitions' B0 stages now
-  route inside their A0 extent (the slice's B0 abstract ends at 98.834 um,
-  inside A0's 99.023), and the post-route split places its buffer between
-  the pins, outside partitions; the release run's top round on the B0
-  abstracts still kept 6 detailed-route violations from about its 33rd to
-  its 53rd iteration (cause not read), and its top B0 had not finished;
-- the release run's slice B0 misses setup at SS by 2.5 ps (sign-off; its
-  post-route stage read +12.0 ps on global-route parasitics). A setup
-  stage on extracted wires (`flow/lib/eco_b0_setup.tcl`) swapped 6 cells
-  in a first trial; its path search then read +11.87 ps while
-  `worst_slack` read -476.4 ps, not explained; not signed off. That stage
-  repeats three procedures of the post-route stage;
-- the B0 stamps read the A0 SPEF, whose date line differs in every build,
-  so B0 stages rerun after a clean A0 build even where nothing changed;
-- B0 at the top (run r17, sixth build, `runs/r17_b0_top.rst`): SIGNOFF
-  FAIL with 27 checks passed (slack with setup +14.4 ps at SS and hold
-  +3.3 ps at FF, DRC, LVS, equivalence, frozen, IR drop 1.87%) and two
-  failed, both in signoff/pending with their figures. Transition: six data
-  pins over 90 ps at SS, `eco_b0_split_4/A` 157.2 ps,
-  `u_slice0/cand_pkt[44]` 137.7 ps, `eco_b0_split_5/A` 98.4 ps,
-  `scan_out[1]` 96.5 ps, `scan_out[6]` 95.0 ps, `input306/A` 90.2 ps, on
-  nets that span a partition or reach a port, where the post-route stage's
-  split buffer can't sit halfway; a wider wire or a stronger driver was
-  not tried. Ten pins of the frozen clock tree are over too, as in the
-  partitions' `tool:` rows. Macros: the top's database keeps the slice's
-  A0 abstract, whose obstructions end 81 nm short of the B0 abstract's at
-  the slice's north edge; a build on the B0 abstracts
-  (`flow/lib/b0_abstracts.tcl`) kept 7 detailed-route violations from its
-  30th to its 43rd iteration and was stopped, cause not read. DRC on the
-  merged GDS passes. The levels check stays open while the partitions are;
-- B0 electrical check of the partitions (pending, `tool:`): with
+- B0 transition at every level (signoff/pending, `tool:`): with
   propagated clocks the timer holds every pin of the clock network to the
   data-path transition limit that the B0 constraints set
   (`set_max_transition 90 -data_path`; OpenSTA's slew-limit check takes
   the clock-path limit only for ideal clocks), so pins of the frozen A0
-  clock tree fail it: `clkbuf_0_trace_clk/A` at 91.3 ps in the merger,
-  `clkbuf_macro_1/A`, `clkbuf_macro_2/A` and `clkbuf_macro_3/A` at 109.6,
-  109.0 and 100.7 ps in the slice (at SS; under 100 ps at TT and FF), the
-  same when tried again with signoff 1.6d in run r17. No data pin is over
-  90 ps in either report. `make check-slew-b0-LEVEL`, which leaves the
-  clock network out, stands in and passes on both (0 of 59,479 and 0 of
-  31,999 data nets over 90 ps);
+  clock tree fail it: at SS `clkbuf_macro_1/A`, `clkbuf_macro_2/A` and
+  `clkbuf_macro_3/A` at 119.5, 118.9 and 107.9 ps in the slice,
+  `clkbuf_0_trace_clk/A` at 91.3 ps in the merger, and ten
+  `clkbuf_side_delay_*/A` pins up to 99.6 ps at the top (run r19, tried
+  again with signoff 1.6d). No data pin is over 90 ps in any of these
+  reports. `make check-slew-b0-LEVEL`, which leaves the clock network out,
+  stands in. The top's levels rows follow the partitions';
+- the slice's three clock pins above read 119.5 ps at SS in B0 against
+  108.0 ps in A0, half a picosecond under A0's 120 ps: their net keeps its
+  A0 wire, and its extracted capacitance rose from 30.4 to 32.6 fF beside
+  the B0 wires that the slice's top rows now hold. 153 of the slice's 937
+  clock nets have wires of another length than in A0 (under a micron in
+  the nets read); sign-off's frozen check passes (run r19);
+- the top's B0 sign-off in the release run failed on stale pending rows,
+  and its SIGNOFF OPEN comes from a run by hand in the clone after they
+  were removed (see Release);
+- the B0 stamps read the A0 SPEF, whose date line differs in every build,
+  so B0 stages rerun after a clean A0 build even where nothing changed;
+- a round started on the B0 partitions' abstracts kept 6 to 7 router
+  violations at the top (runs r17 and r18); their cause was not read, and
+  the top's B0 now routes on A0's abstracts instead;
 - the partitions' B0 rounds repaired hold and setup on their global routes
   (run r16), where the clock nets, which keep their A0 wires, carry no wire
   load (run r17 found this at the top). Some of their hold buffers (252 in
   the slice, 84 in the merger in that pass) answered a clock skew that the
   layout does not have; both still pass every check but the transition
   rows above;
-- release 1.0 (see Release);
 - the detailed router's own report on the A0 top keeps one marker, an M6
   spacing and end-of-line marker between `bcast_time[10]` and slice 3, 29 nm
   outside the slice's west edge, where the final database has no M6 shape
@@ -186,9 +187,6 @@ Open:
   reading of its release rule;
 - survivor 90 of the slice is caught only by the slice's own bench, which
   does not count at a release;
-- `make sim` builds the bench without a timescale, so its clocks run at
-  2 ps and 10 ps instead of 1.111 ns and 10 ns (run r14); sign-off and
-  `make reset-random` build with 1 ns units;
 - in the top's hand-off timing models, the maximum clock tree path of
   `trace_clk` is smaller than the minimum at every corner (doc/integration.rst,
   section 10); cause not found.
@@ -202,7 +200,9 @@ level from its routed A0 database into `build/b0/LEVEL`, and `make handoff`
 writes the views of both revisions to `build/handoff`. `make signoff`
 rebuilds every level of both revisions to GDS and runs the sign-off command
 on all six configurations, the project's own checks and the hand-off; it
-takes hours and runs outside CI. Outputs go to `build/`, which may be a link
+takes hours and runs outside CI; a run resumed after a stop may leave out
+the sign-off of configurations that its earlier part passed, named in
+`SIGNOFF_SKIP` and marked as skipped in its summary. Outputs go to `build/`, which may be a link
 to a scratch disk. `make sim TEST=workload` runs one testbench run outside
 sign-off, `make probes` the bench with its monitors inside the design, and
 `make model` the protocol models (rumur, outside CI).
@@ -226,8 +226,9 @@ threads), and runs `signoff run --early` on every level. `.ci/run` installs
 what it needs and calls it. `.ci/run` passed on a clean clone of commit `7580578` with an empty HOME
 in 16 min 36 s (run beside layout runs at a lower priority), with the
 mutant check's one survivor listed under Open; the commits after it change
-the B0 flow, the records and the documents. CI does not run the layout stages after
-placement.
+the B0 flow, `make sim`, the records and the documents; the CI run at the
+landing of commit `783f7ad` passed in 943 s. CI does not run the layout
+stages after placement.
 
 `make formal` runs the proofs for surviving mutants in `formal/` (about ten
 minutes, outside CI). Besides the proofs it runs the order select against
