@@ -148,17 +148,37 @@ A0, by under a micron in the cases read (a script compared each net's
 wire length); sign-off's frozen check, which keeps the clock tree's cells
 and connections, passes. Both are listed as weaknesses.
 
-4 Release
+4 Last part of the release run, and the release bars
+=====================================================
+
+So that the clone's ``make signoff`` ends in a run with the corrected
+pending rows, it was resumed once more at commit ``93abdbe`` (18:00 UTC,
+``SIGNOFF_THREADS=3``, ``SIGNOFF_SKIP`` naming the five configurations
+whose sign-off had run on the same databases; its skip lines read "signed
+off in an earlier part", which for the B0 partitions means SIGNOFF OPEN,
+and the script's wording was corrected after this run). No layout step
+rebuilt anything (layout-top-b0-partitions and b0-top 0 min). Its top B0
+sign-off (``-j 6``, 42 min): SIGNOFF OPEN, 27 passed, electrical and levels
+open under their rows; the own checks, flat timing of both revisions, the
+four-state check and the hand-off ran again (section 2 has their figures
+from the part before, which they repeat).
+
+``signoff run signoff/LEVEL.toml --release -j 5`` on the three A0
+configurations in the clone, side by side (own ``--out`` each, no
+``--record``): SIGNOFF PASS at the slice (28 checks, the record check
+among them), the merger (27) and the top (29). On the B0 configurations
+``--release`` was not run: nothing may be open there, and the rows of
+signoff/pending are.
+
+5 Release
 =========
 
-With every B0 level OPEN under ``tool:`` rows alone (and the top's levels
-check open while the partitions are), release 1.0 is stated at commit
-``93abdbe``: A0 is signed off at every level, B0 at none, and the items
-that keep ``signoff run --release`` from passing are the rows of
-signoff/pending. ``signoff run --release`` was run on the three A0
-configurations in the clone (section 5).
+Release 1.0 is stated at commit ``93abdbe``: A0 is signed off at every
+level and passes the release bars; B0 gives SIGNOFF OPEN at every level
+with nothing open but the ``tool:`` transition rows of the frozen clock
+tree and, at the top, the levels rows that follow them.
 
-5 Open
+6 Open
 ======
 
 * B0 transition rows of all three levels (``tool:``): the timer holds

@@ -25,10 +25,11 @@ to r19: `make signoff` from a clean clone with an empty build folder, which
 built A0 and B0 of every level to GDS, ECOs included, ran the sign-off
 command on all six configurations and the project's own checks, and wrote
 the hand-off views of both revisions (record: `runs/r19_release_run.rst`,
-with runs r17 and r18 for its first parts). The run was resumed twice after
-its session ended or its flow changed (at commits `7008a73` and `3678d9e`);
-the resumed parts rebuilt no A0 stage, and the last one left out the A0
-sign-offs that the second had passed (`SIGNOFF_SKIP`). The clone's A0
+with runs r17 and r18 for its first parts). The run was resumed three times
+after its session ended or its flow changed (at commits `7008a73`,
+`3678d9e` and `93abdbe`); the resumed parts rebuilt no A0 stage, and the
+later ones left out the sign-offs that an earlier part had run on the same
+databases (`SIGNOFF_SKIP`). The clone's A0
 databases equal the signed-off ones (run r17: netlists identical, SPEF
 identical but its date, GDS of the same geometry). Its B0 is the first
 clean build of the slice's ECO round and of the top's B0.
@@ -44,20 +45,24 @@ clean build of the slice's ECO round and of the top's B0.
   is over 90 ps at any level, setup and hold are met, and the changed cells
   are 2.13%, 1.92% and 2.16% of A0's. Flat timing of B0 passes (func setup
   +14.2 ps at SS, hold +3.4 ps at FF with the 10 ps uncertainty).
-- The top's B0 sign-off in the run itself failed on rows of signoff/pending
-  that described run r17's database (the A0 abstract and transition misses
-  at TT and FF), which this database no longer has; with those rows
-  removed (commit `93abdbe`) it was run again by hand in the clone and gave
-  SIGNOFF OPEN. The slice's B0 setup row went the same way (commit
-  `55e96db`).
-- `signoff run --release` cannot pass on the B0 configurations while the
-  rows of signoff/pending stand. Its run on the A0 configurations is
-  recorded in `runs/r19_release_run.rst`.
+- The top's B0 sign-off at commit `3678d9e` failed on rows of
+  signoff/pending that described run r17's database (the A0 abstract and
+  transition misses at TT and FF), which this database no longer has; the
+  rows were removed (commit `93abdbe`), as was the slice's B0 setup row
+  (commit `55e96db`).
+- `signoff run --release` gives SIGNOFF PASS on the three A0
+  configurations (run r19: slice 28 checks, merger 27, top 29). It was not
+  run on the B0 configurations, where nothing may be open: the rows of
+  signoff/pending (the `tool:` transition rows of every level and the
+  top's levels rows, see Open) keep it from passing.
+- The run's last part, at commit `93abdbe`, ran the top's B0 sign-off with
+  the corrected rows (SIGNOFF OPEN, 27 checks passed) and the own checks,
+  flat timing and hand-off again, with no layout step rebuilt.
 
 Figures below are from the runs that the table names; this README was
-written at commit `93abdbe`, and the figures of the release run come from
+written after commit `93abdbe`, and the figures of the release run come from
 the clone at commits `3678d9e` (layout and sign-off) and `93abdbe` (the
-top's B0 sign-off run again).
+top's B0 sign-off and the release bars).
 
 ## Targets and results
 
@@ -156,9 +161,6 @@ Open:
   the B0 wires that the slice's top rows now hold. 153 of the slice's 937
   clock nets have wires of another length than in A0 (under a micron in
   the nets read); sign-off's frozen check passes (run r19);
-- the top's B0 sign-off in the release run failed on stale pending rows,
-  and its SIGNOFF OPEN comes from a run by hand in the clone after they
-  were removed (see Release);
 - the B0 stamps read the A0 SPEF, whose date line differs in every build,
   so B0 stages rerun after a clean A0 build even where nothing changed;
 - a round started on the B0 partitions' abstracts kept 6 to 7 router
