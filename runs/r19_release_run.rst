@@ -41,6 +41,12 @@ Run r19: release run finished, B0 of every level on its sign-off
   the merger one combinational one). The procedures that the post-route
   and setup stages share are in ``flow/lib/eco_b0_common.tcl``; the setup
   stage gave the same slice database byte for byte with it.
+* After the release commit, the setup-swap loop that both stages after
+  routing ran (the duplicate-code report listed it) moved into
+  ``eco_b0_common.tcl`` as ``eco_b0_setup_swaps``. Run on the release
+  clone's slice inputs, the setup stage and the post-route stage gave
+  databases equal byte for byte to the clone's (8 threads, 19 min for the
+  post-route stage).
 * ``make sim`` builds with 1 ns units (commit ``0c8c192``): ``make sim
   TEST=workload`` ends at 9 us after 8,389 cycles, BENCH PASS.
 
@@ -152,7 +158,7 @@ and connections, passes. Both are listed as weaknesses.
 =====================================================
 
 So that the clone's ``make signoff`` ends in a run with the corrected
-pending rows, it was resumed once more at commit ``93abdbe`` (18:00 UTC,
+pending rows, it was resumed once more at commit ``93abdbe`` (17:36 UTC,
 ``SIGNOFF_THREADS=3``, ``SIGNOFF_SKIP`` naming the five configurations
 whose sign-off had run on the same databases; its skip lines read "signed
 off in an earlier part", which for the B0 partitions means SIGNOFF OPEN,
@@ -161,11 +167,13 @@ rebuilt anything (layout-top-b0-partitions and b0-top 0 min). Its top B0
 sign-off (``-j 6``, 42 min): SIGNOFF OPEN, 27 passed, electrical and levels
 open under their rows; the own checks, flat timing of both revisions, the
 four-state check and the hand-off ran again (section 2 has their figures
-from the part before, which they repeat).
+from the part before, which they repeat). Every step of this part passed
+(``excerpts/r19_release_summary.txt``), so the release run's ``make
+signoff`` ended without a failed step.
 
 ``signoff run signoff/LEVEL.toml --release -j 5`` on the three A0
 configurations in the clone, side by side (own ``--out`` each, no
-``--record``): SIGNOFF PASS at the slice (28 checks, the record check
+``--record``; ``excerpts/r19_release_bars_a0.txt``): SIGNOFF PASS at the slice (28 checks, the record check
 among them), the merger (27) and the top (29). On the B0 configurations
 ``--release`` was not run: nothing may be open there, and the rows of
 signoff/pending are.

@@ -55,3 +55,41 @@ proc eco_b0_worst_setup {} {
   }
   return $worst
 }
+
+# Cells of the worst setup path to their SLVT twins, which moves nothing,
+# until setup at both corners reaches floor or the path has no cell left
+# to swap. A swap stays unless hold at the cell's output falls under
+# hold_floor and under its value before. Returns the swapped cells' names.
+proc eco_b0_setup_swaps {floor hold_floor} {
+  set sped {}
+  set tried [dict create]
+  for {set pass 1} {$pass <= 200} {incr pass} {
+    lassign [eco_b0_worst_setup] slack pins
+    if {$slack eq "" || $slack >= $floor} break
+    set changed 0
+    foreach name $pins {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} { set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]] }
+      if {$pin eq "" || [get_property $pin direction] ne "output" || [sta::is_clock $pin]} continue
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq ""} continue
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst eq "NULL" || [dict exists $tried [$inst getName]]} continue
+      dict set tried [$inst getName] 1
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master getType] eq "BLOCK"} continue
+      set twin [eco_b0_twin $master]
+      if {$twin eq ""} continue
+      set before [eco_b0_hold $cell]
+      $inst swapMaster $twin
+      if {[eco_b0_hold $cell] < $hold_floor && [eco_b0_hold $cell] < $before} {
+        $inst swapMaster $master
+        continue
+      }
+      lappend sped [$inst getName]
+      incr changed
+    }
+    if {!$changed} break
+  }
+  return $sped
+}

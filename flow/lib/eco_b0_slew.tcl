@@ -167,36 +167,7 @@ utl::info FLW 996 "eco b0 slew: $faster drivers ahead of slow drivers swapped"
 # had put repeaters; the round repairs setup there only before routing.
 # (eco_b0_worst_setup is in eco_b0_common.tcl)
 set floor $::env(FLOW_B0_SETUP_FLOOR)
-set sped {}
-set tried [dict create]
-for {set pass 1} {$pass <= 200} {incr pass} {
-  lassign [eco_b0_worst_setup] slack pins
-  if {$slack eq "" || $slack >= $floor} break
-  set changed 0
-  foreach name $pins {
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} { set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]] }
-    if {$pin eq "" || [get_property $pin direction] ne "output" || [sta::is_clock $pin]} continue
-    set cell [get_cells -quiet -of_objects $pin]
-    if {$cell eq ""} continue
-    set inst [sta::sta_to_db_inst $cell]
-    if {$inst eq "NULL" || [dict exists $tried [$inst getName]]} continue
-    dict set tried [$inst getName] 1
-    set master [$inst getMaster]
-    if {[$master isSequential] || [$master getType] eq "BLOCK"} continue
-    set twin [eco_b0_twin $master]
-    if {$twin eq ""} continue
-    set before [eco_b0_hold $cell]
-    $inst swapMaster $twin
-    if {[eco_b0_hold $cell] < $hold_floor && [eco_b0_hold $cell] < $before} {
-      $inst swapMaster $master
-      continue
-    }
-    lappend sped [$inst getName]
-    incr changed
-  }
-  if {!$changed} break
-}
+set sped [eco_b0_setup_swaps $floor $hold_floor]
 set slack [lindex [eco_b0_worst_setup] 0]
 utl::info FLW 978 "eco b0 slew: [llength $sped] cells on setup paths to SLVT, worst setup [format %.2f $slack] ps (floor $floor ps)"
 
