@@ -59,6 +59,12 @@ clean build of the slice's ECO round and of the top's B0.
   the corrected rows (SIGNOFF OPEN, 27 checks passed) and the own checks,
   flat timing and hand-off again, with no layout step rebuilt.
 
+The commits after `93abdbe` change the records and documents, the wording
+of `make signoff`'s skip line, and move a loop that two B0 stages shared
+into one procedure; on the slice that move gives both stages' databases
+equal byte for byte to the release's (run r19), and it was not run on the
+merger or the top.
+
 Figures below are from the runs that the table names; this README was
 written after commit `93abdbe`, and the figures of the release run come from
 the clone at commits `3678d9e` (layout and sign-off) and `93abdbe` (the
