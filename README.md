@@ -231,11 +231,9 @@ on the top, takes the slice and the merger through placement with scan
 stitching, the flow's placed checks and the floorplan and scan target check
 (which walks every chain), then `make reset-random` (about 90 s on two
 threads), and runs `signoff run --early` on every level. `.ci/run` installs
-what it needs and calls it. `.ci/run` passed on a clean clone of commit `7580578` with an empty HOME
-in 16 min 36 s (run beside layout runs at a lower priority), with the
-mutant check's one survivor listed under Open; the commits after it change
-the B0 flow, `make sim`, the records and the documents; the CI run at the
-landing of commit `783f7ad` passed in 943 s. CI does not run the layout
+what it needs and calls it. `.ci/run` passed on a clean clone of commit `bb422cf` with an empty HOME
+in 15 min 54 s, with the mutant check's one survivor listed under Open;
+the commit after it changes only this sentence. CI does not run the layout
 stages after placement.
 
 `make formal` runs the proofs for surviving mutants in `formal/` (about ten
