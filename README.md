@@ -233,7 +233,7 @@ stitching, the flow's placed checks and the floorplan and scan target check
 threads), and runs `signoff run --early` on every level. `.ci/run` installs
 what it needs and calls it. `.ci/run` passed on a clean clone of commit `bb422cf` with an empty HOME
 in 15 min 54 s, with the mutant check's one survivor listed under Open;
-the commit after it changes only this sentence. CI does not run the layout
+the commits after it change only this sentence and run r19's excerpts. CI does not run the layout
 stages after placement.
 
 `make formal` runs the proofs for surviving mutants in `formal/` (about ten
