@@ -21,7 +21,6 @@ module tsm_cluster_queues
   output logic [CLUSTERS-1:0][TIME_W-1:0]  next_time,
   output logic [CLUSTERS-1:0]              refill_pending,
   output logic [TIME_W-1:0]                refill_time,
-  output logic [CLUSTERS-1:0]              pop_blocked,
   input  logic [CLUSTERS-1:0]              pop,
   output logic                             queues_empty,
 
@@ -78,10 +77,8 @@ module tsm_cluster_queues
   logic [PKT_W-1:0]                    taken_data;
   logic [1:0]                          buffer_write;
   logic [1:0][7:0]                     buffer_address;
-  logic                                crowded;
-  logic                                crowded_bank;
+  logic                                link_hold;
   logic                                buffer_empty;
-  logic                                incoming_store;
 
   // --------------------------------------------------------------------------
   // Entry placement
@@ -203,6 +200,7 @@ module tsm_cluster_queues
     .push_cluster  (entry_cluster),
     .push_slot     (write_pointer_q[entry_cluster][5:0]),
     .push_data     (entry_pkt),
+    .arriving      (entry_valid),
     .lookup_slot   (read_slot),
     .lookup_hit    (buffer_hit),
     .take          (take),
@@ -212,8 +210,7 @@ module tsm_cluster_queues
     .bank_write    (buffer_write),
     .write_address (buffer_address),
     .write_data    (bank_write_data),
-    .crowded       (crowded),
-    .crowded_bank  (crowded_bank),
+    .link_hold     (link_hold),
     .empty         (buffer_empty)
   );
 
@@ -226,24 +223,11 @@ module tsm_cluster_queues
   end
 
   // --------------------------------------------------------------------------
-  // Pop hold for a full buffer
-  // --------------------------------------------------------------------------
-  // With both buffered writes waiting for one bank and a new entry to store,
-  // a refill read of that bank would leave no room for the entry. Pops that
-  // need such a read wait a cycle while the buffer drains.
-  assign incoming_store = entry_valid & (stored_any[entry_cluster] | next_valid_q[entry_cluster] | refill_pending_q[entry_cluster]);
-
-  always_comb begin
-    for (int c = 0; c < CLUSTERS; c++) begin
-      pop_blocked[c] = crowded & incoming_store & stored_any[c] & !buffer_hit[c] & (read_slot[c][0] == crowded_bank);
-    end
-  end
-
-  // --------------------------------------------------------------------------
   // Cluster state
   // --------------------------------------------------------------------------
   // Stored entries sit behind two full head places, so the free count is
   // the free SRAM slots and the ready test needs the stored count alone.
+  // A write buffer short of room holds every cluster.
   always_comb begin
     for (int c = 0; c < CLUSTERS; c++) begin
       write_pointer_next[c] = write_pointer_q[c] + POINTER_W'(store[c]);
@@ -271,7 +255,7 @@ module tsm_cluster_queues
       refill_pending_q     <= refill_start;
       refill_from_buffer_q <= |take;
       refill_bank_q        <= bank_read[1];
-      cluster_ready_q      <= ready_next;
+      cluster_ready_q      <= ready_next & {CLUSTERS{!link_hold}};
     end
   end
 
@@ -294,9 +278,9 @@ module tsm_cluster_queues
     (pop & (pop - 1'b1)) == '0);
 
   for (genvar c = 0; c < CLUSTERS; c++) begin : g_check
-    // Pop only a present head that may read its refill
+    // Pop only a present head
     pop_present : assert property (@(posedge clk) disable iff (!rst_n)
-      !pop[c] | (head_valid_q[c] & !pop_blocked[c]));
+      !pop[c] | head_valid_q[c]);
 
     // Heads fill from the front, and a refill lands behind a head
     head_filled_first : assert property (@(posedge clk) disable iff (!rst_n)

@@ -15,7 +15,6 @@ module tsm_order_select
   input  logic [CLUSTERS-1:0][TIME_W-1:0]  next_time,
   input  logic [CLUSTERS-1:0]              refill_pending,
   input  logic [TIME_W-1:0]                refill_time,
-  input  logic [CLUSTERS-1:0]              pop_blocked,
   output logic [CLUSTERS-1:0]              pop,
 
   // Entry and cluster state from the front
@@ -107,7 +106,7 @@ module tsm_order_select
   end
 
   assign all_bounds     = &value_valid_q;
-  assign candidate      = head_valid & ~pop_blocked;
+  assign candidate      = head_valid;
   assign late_candidate = candidate & head_late;
   assign late_first     = late_candidate & (~late_candidate + 1'b1);
   assign credit_ok      = credits_q != '0;

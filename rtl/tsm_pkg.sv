@@ -8,6 +8,7 @@ package tsm_pkg;
   localparam int CLUSTERS      = 8;
   localparam int HEAD_DEPTH    = 2;
   localparam int SRAM_SLOTS    = 64;
+  localparam int WRITE_BUFFER_DEPTH = 8;
 
   // Widths
   localparam int FLIT_W        = 96;

@@ -105,7 +105,6 @@ module tsm_slice
   logic [CLUSTERS-1:0][TIME_W-1:0]   next_time;
   logic [CLUSTERS-1:0]               refill_pending;
   logic [TIME_W-1:0]                 refill_time;
-  logic [CLUSTERS-1:0]               pop_blocked;
   logic [CLUSTERS-1:0]               pop;
   logic                              queues_empty;
 
@@ -209,7 +208,6 @@ module tsm_slice
     .next_time       (next_time),
     .refill_pending  (refill_pending),
     .refill_time     (refill_time),
-    .pop_blocked     (pop_blocked),
     .pop             (pop),
     .queues_empty    (queues_empty),
     .bank_enable     (bank_enable),
@@ -269,7 +267,6 @@ module tsm_slice
     .next_time        (next_time),
     .refill_pending   (refill_pending),
     .refill_time      (refill_time),
-    .pop_blocked      (pop_blocked),
     .pop              (pop),
     .entry_valid      (entry_valid),
     .entry_cluster    (entry_cluster),

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// tsm_write_buffer.sv : two-entry write buffer in front of the queue SRAMs
+// tsm_write_buffer.sv : write buffer in front of the queue SRAMs
 // ----------------------------------------------------------------------------
 module tsm_write_buffer
   import tsm_pkg::*;
@@ -13,6 +13,7 @@ module tsm_write_buffer
   input  logic [2:0]                       push_cluster,
   input  logic [5:0]                       push_slot,
   input  logic [PKT_W-1:0]                 push_data,
+  input  logic                             arriving,
 
   // Refill lookup
   input  logic [CLUSTERS-1:0][5:0]         lookup_slot,
@@ -28,16 +29,16 @@ module tsm_write_buffer
   output logic [1:0][PKT_W-1:0]            write_data,
 
   // Status
-  output logic                             crowded,
-  output logic                             crowded_bank,
+  output logic                             link_hold,
   output logic                             empty
 );
 
-  localparam int ENTRIES = 2;
+  localparam int ENTRIES   = WRITE_BUFFER_DEPTH;
+  localparam int IN_FLIGHT = 6;
+  localparam int PENDING_W   = $clog2(ENTRIES + 2);
 
   logic [ENTRIES-1:0]                valid_q;
   logic [ENTRIES-1:0]                taken_q;
-  logic                              older_q;
   logic [ENTRIES-1:0][2:0]           cluster_q;
   logic [ENTRIES-1:0][5:0]           slot_q;
   logic [ENTRIES-1:0][PKT_W-1:0]     data_q;
@@ -46,13 +47,13 @@ module tsm_write_buffer
   logic [ENTRIES-1:0]                take_now;
   logic [ENTRIES-1:0]                waiting;
   logic [ENTRIES-1:0]                bank;
-  logic [ENTRIES-1:0][7:0]           address;
-  logic [ENTRIES-1:0]                want;
-  logic                              conflict;
-  logic [ENTRIES-1:0]                grant;
+  logic [1:0][ENTRIES-1:0]           want;
+  logic [1:0][ENTRIES-1:0]           grant;
+  logic [ENTRIES-1:0]                granted;
   logic [ENTRIES-1:0]                stay;
-  logic                              allocate;
+  logic [ENTRIES-1:0]                free;
   logic [ENTRIES-1:0]                load;
+  logic [PENDING_W-1:0]                pending;
 
   // --------------------------------------------------------------------------
   // Refill lookup
@@ -77,58 +78,64 @@ module tsm_write_buffer
 
   // A taken entry stays one more cycle, because the refill reads its data
   // in the cycle after the pop, as it would read the SRAM.
-  assign taken_data = taken_q[1] ? data_q[1] : data_q[0];
+  always_comb begin
+    taken_data = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      taken_data = taken_data | ({PKT_W{taken_q[e]}} & data_q[e]);
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Bank writes
   // --------------------------------------------------------------------------
+  // A refill read always has its bank. Each other bank writes its
+  // lowest-numbered waiting entry.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       waiting[e] = valid_q[e] & !taken_q[e] & !take_now[e];
       bank[e]    = slot_q[e][0];
-      address[e] = {cluster_q[e], slot_q[e][5:1]};
-      want[e]    = waiting[e] & !bank_read[bank[e]];
     end
+    for (int b = 0; b < 2; b++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        want[b][e] = waiting[e] & (bank[e] == 1'(b)) & !bank_read[b];
+      end
+      grant[b] = want[b] & (~want[b] + 1'b1);
+    end
+    granted = grant[0] | grant[1];
   end
-
-  // Oldest first when both wait for the same bank
-  assign conflict = want[0] & want[1] & (bank[0] == bank[1]);
-  assign grant[0] = want[0] & !(conflict & older_q);
-  assign grant[1] = want[1] & !(conflict & !older_q);
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      bank_write[b]    = (grant[0] & (bank[0] == 1'(b))) | (grant[1] & (bank[1] == 1'(b)));
-      write_address[b] = (grant[1] & (bank[1] == 1'(b))) ? address[1] : address[0];
-      write_data[b]    = (grant[1] & (bank[1] == 1'(b))) ? data_q[1] : data_q[0];
+      bank_write[b]    = |grant[b];
+      write_address[b] = '0;
+      write_data[b]    = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        write_address[b] = write_address[b] | ({8{grant[b][e]}} & {cluster_q[e], slot_q[e][5:1]});
+        write_data[b]    = write_data[b] | ({PKT_W{grant[b][e]}} & data_q[e]);
+      end
     end
   end
 
   // --------------------------------------------------------------------------
   // Entry state
   // --------------------------------------------------------------------------
-  assign stay     = valid_q & ~taken_q & ~grant;
-  assign allocate = stay[0];
-  assign load[0]  = push & !allocate;
-  assign load[1]  = push & allocate;
+  assign stay = valid_q & ~taken_q & ~granted;
+  assign free = ~stay;
+  assign load = {ENTRIES{push}} & free & (~free + 1'b1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= '0;
       taken_q <= '0;
-      older_q <= 1'b0;
     end else begin
       valid_q <= stay | load;
       taken_q <= take_now;
-      if (push) begin
-        older_q <= allocate ? 1'b0 : stay[1];
-      end
     end
   end
 
   // Entry data, clocked only on a push
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-    logic entry_clk;
+    logic             entry_clk;
     logic [2:0]       cluster;
     logic [5:0]       slot;
     logic [PKT_W-1:0] data;
@@ -152,24 +159,35 @@ module tsm_write_buffer
   end
 
   // --------------------------------------------------------------------------
-  // Status
+  // Link hold
   // --------------------------------------------------------------------------
-  assign crowded      = valid_q[0] & valid_q[1] & !taken_q[0] & !taken_q[1] & (bank[0] == bank[1]);
-  assign crowded_bank = bank[0];
-  assign empty        = !valid_q[0] & !valid_q[1];
+  // The queues turn the hold into cluster_ready low a cycle later, and up to
+  // IN_FLIGHT entries can still arrive after that, so the hold starts while
+  // the waiting entries and the one arriving now leave fewer than IN_FLIGHT
+  // entries free. The count ignores this cycle's writes and takes to keep it
+  // off the pop path.
+  always_comb begin
+    pending = PENDING_W'(arriving);
+    for (int e = 0; e < ENTRIES; e++) begin
+      pending = pending + PENDING_W'(valid_q[e] & !taken_q[e]);
+    end
+  end
+
+  assign link_hold = pending > PENDING_W'(ENTRIES - IN_FLIGHT);
+  assign empty     = !(|valid_q);
 
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
-  // No room is left for a push
+  // The link hold leaves room for every entry past the ready check
   push_has_room : assert property (@(posedge clk) disable iff (!rst_n)
-    !(push & stay[0] & stay[1]));
+    !(push & (&stay)));
 
   // A read never reaches an address whose write is still buffered
   for (genvar b = 0; b < 2; b++) begin : g_read_check
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry_check
       read_not_buffered : assert property (@(posedge clk) disable iff (!rst_n)
-        !(bank_read[b] & valid_q[e] & (bank[e] == 1'(b)) & (address[e] == read_address)));
+        !(bank_read[b] & valid_q[e] & (bank[e] == 1'(b)) & ({cluster_q[e], slot_q[e][5:1]} == read_address)));
     end
   end
 

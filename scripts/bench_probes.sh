@@ -29,7 +29,7 @@ models="sim/fakeram_256x64.sv sim/fakeregfile_128x64.sv sim/ICGx1_ASAP7_75t_R.sv
 # Build
 # ============================================================================
 # shellcheck disable=SC2086
-verilator --binary --timing -j "${THREADS:-2}" -Wno-fatal --top-module tsm_tb -Itb +define+TSM_PROBES \
+verilator --binary --timing --assert -j "${THREADS:-2}" -Wno-fatal --top-module tsm_tb -Itb +define+TSM_PROBES \
   -Mdir "$build" -o Vtsm_tb $models $rtl_files tb/tsm_tb_probes.sv $bench_files > "$build/build.log" 2>&1 \
   || fail "build failed, see $build/build.log"
 [ -x "$build/Vtsm_tb" ] || fail "no bench binary"
@@ -37,8 +37,9 @@ verilator --binary --timing -j "${THREADS:-2}" -Wno-fatal --top-module tsm_tb -I
 # ============================================================================
 # Runs
 # ============================================================================
-printf "%-20s %-6s %s\n" run result pop_hold_max_cycles
+printf "%-20s %-6s %-8s %s\n" run result entries link_hold
 failed=0
+largest=-1
 longest=-1
 while read -r args; do
   [ -n "$args" ] || continue
@@ -48,21 +49,24 @@ while read -r args; do
   timeout 60 "$build/Vtsm_tb" $args "+period_ns=$period" > "$log" 2>&1
   rc=$?
   last=$(grep -a -v "^- " "$log" | grep -a -v "^\s*$" | tail -n 1)
-  hold=$(grep -a "^FIGURE pop_hold_max_cycles " "$log" | awk '{print $3}')
+  entries=$(grep -a "^FIGURE write_buffer_max_entries " "$log" | awk '{print $3}')
+  hold=$(grep -a "^FIGURE link_hold_max_cycles " "$log" | awk '{print $3}')
   result=pass
   if [ "$rc" -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -a -q "BENCH FAIL\|%Error\|Assertion failed" "$log"; then
     result=FAIL
     failed=1
   fi
-  if [ -z "$hold" ]; then
+  if [ -z "$entries" ] || [ -z "$hold" ]; then
     result=FAIL
     failed=1
-    hold=none
-  elif [ "$hold" -gt "$longest" ]; then
-    longest=$hold
+    entries=${entries:-none}
+    hold=${hold:-none}
+  else
+    [ "$entries" -gt "$largest" ] && largest=$entries
+    [ "$hold" -gt "$longest" ] && longest=$hold
   fi
-  printf "%-20s %-6s %s\n" "$name" "$result" "$hold"
+  printf "%-20s %-6s %-8s %s\n" "$name" "$result" "$entries" "$hold"
 done <<< "$plusargs"
 
-[ "$failed" -eq 0 ] || fail "a run failed or printed no hold figure, see $build/run.*.log"
-echo "PROBES PASS: longest hold of a pop $longest cycles"
+[ "$failed" -eq 0 ] || fail "a run failed or printed no write buffer figure, see $build/run.*.log"
+echo "PROBES PASS: at most $largest write buffer entries in use, longest link hold $longest cycles"

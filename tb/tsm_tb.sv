@@ -1813,15 +1813,17 @@ module tsm_tb;
     end
 
 `ifdef TSM_PROBES
-    // Queue monitors of the own probe build (scripts/bench_probes.sh)
-    if (tsm_tb_probes::pop_hold_monitors != slice_total) begin
-      fail($sformatf("%0d pop hold monitors bound, expected %0d", tsm_tb_probes::pop_hold_monitors, slice_total));
+    // Write buffer monitors of the own probe build (scripts/bench_probes.sh)
+    if (tsm_tb_probes::buffer_monitors != slice_total) begin
+      fail($sformatf("%0d write buffer monitors bound, expected %0d", tsm_tb_probes::buffer_monitors, slice_total));
     end
-    if (tsm_tb_probes::pop_hold_errors != 0) begin
-      fail($sformatf("pop held by the write buffer beyond %0d cycles %0d times", tsm_tb_probes::POP_HOLD_LIMIT,
-                     tsm_tb_probes::pop_hold_errors));
+    if (tsm_tb_probes::buffer_errors != 0) begin
+      fail($sformatf("write buffer over %0d entries %0d times", tsm_tb_probes::ENTRIES_LIMIT,
+                     tsm_tb_probes::buffer_errors));
     end
-    $display("FIGURE pop_hold_max_cycles %0d", tsm_tb_probes::pop_hold_longest);
+    $display("FIGURE write_buffer_max_entries %0d", tsm_tb_probes::entries_largest);
+    $display("FIGURE link_hold_max_cycles %0d", tsm_tb_probes::link_hold_longest);
+    $display("FIGURE link_hold_share %0.5f", real'(tsm_tb_probes::held_cycles) / real'(tsm_tb_probes::run_cycles));
 `endif
 
     $display("SUMMARY flits in %0d, packets out %0d, late %0d, longest latency %0d cycles, %0d errors",

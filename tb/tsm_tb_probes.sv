@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// tsm_tb_probes.sv : queue monitors bound into the slices, own builds only
+// tsm_tb_probes.sv : write buffer monitors bound into the slices, own builds only
 // ----------------------------------------------------------------------------
 
 // ============================================================================
@@ -9,58 +9,63 @@ package tsm_tb_probes;
 
   import tsm_pkg::*;
 
-  // A pop held for the write buffer needs a crowded buffer and a store in
-  // every held cycle. Each held cycle writes the older of the two buffered
-  // entries, so the next one is held only if that cycle's store went to the
-  // same bank. A cluster's consecutive slots alternate banks, so consecutive
-  // stores to one bank come from different clusters, at most CLUSTERS of
-  // them, and the hold lasts at most CLUSTERS + 1 cycles.
-  localparam int POP_HOLD_LIMIT = CLUSTERS + 1;
+  // The link hold starts while at most WRITE_BUFFER_DEPTH - 6 entries are
+  // in use after the cycle, and five more data flits can be past the
+  // cluster_ready check when it takes effect, so one entry stays free.
+  localparam int ENTRIES_LIMIT = WRITE_BUFFER_DEPTH - 1;
 
-  int pop_hold_monitors = 0;
-  int pop_hold_longest  = 0;
-  int pop_hold_errors   = 0;
+  int buffer_monitors   = 0;
+  int entries_largest   = 0;
+  int link_hold_longest = 0;
+  longint held_cycles   = 0;
+  longint run_cycles    = 0;
+  int buffer_errors     = 0;
 
 endpackage
 
 // ============================================================================
-// Write buffer's hold of a pop, in each slice's queues
+// Entries in use and link hold, in each slice's write buffer
 // ============================================================================
-module tsm_pop_hold_monitor
+module tsm_write_buffer_monitor
   import tsm_pkg::*;
 (
-  input logic                clk,
-  input logic                rst_n,
-  input logic [CLUSTERS-1:0] pop_blocked
+  input logic                          clk,
+  input logic                          rst_n,
+  input logic [WRITE_BUFFER_DEPTH-1:0] valid_q,
+  input logic                          link_hold
 );
 
-  int run [CLUSTERS];
+  int run;
+  int entries;
   bit reset_seen = 0;
 
-  initial tsm_tb_probes::pop_hold_monitors++;
+  initial tsm_tb_probes::buffer_monitors++;
 
-  // Sampled at the falling edge, where the queue's flops have settled
+  // Sampled at the falling edge, where the buffer's flops have settled
   always @(negedge clk) begin
     if (!rst_n) begin
       reset_seen = 1;
-      for (int c = 0; c < CLUSTERS; c++) run[c] = 0;
+      run        = 0;
     end else if (reset_seen) begin
-      for (int c = 0; c < CLUSTERS; c++) begin
-        run[c] = pop_blocked[c] ? run[c] + 1 : 0;
-        if (run[c] > tsm_tb_probes::pop_hold_longest) tsm_tb_probes::pop_hold_longest = run[c];
-        if (run[c] == tsm_tb_probes::POP_HOLD_LIMIT + 1) begin
-          tsm_tb_probes::pop_hold_errors++;
-          $display("BENCH ERROR %m: cluster %0d pop held by the write buffer for more than %0d cycles", c,
-                   tsm_tb_probes::POP_HOLD_LIMIT);
-        end
+      entries = $countones(valid_q);
+      run     = link_hold ? run + 1 : 0;
+      tsm_tb_probes::run_cycles++;
+      if (link_hold) tsm_tb_probes::held_cycles++;
+      if (entries > tsm_tb_probes::entries_largest) tsm_tb_probes::entries_largest = entries;
+      if (run > tsm_tb_probes::link_hold_longest) tsm_tb_probes::link_hold_longest = run;
+      if (entries > tsm_tb_probes::ENTRIES_LIMIT) begin
+        tsm_tb_probes::buffer_errors++;
+        $display("BENCH ERROR %m: %0d write buffer entries in use, limit %0d", entries,
+                 tsm_tb_probes::ENTRIES_LIMIT);
       end
     end
   end
 
 endmodule
 
-bind tsm_cluster_queues tsm_pop_hold_monitor u_pop_hold_monitor (
-  .clk         (clk),
-  .rst_n       (rst_n),
-  .pop_blocked (pop_blocked)
+bind tsm_write_buffer tsm_write_buffer_monitor u_write_buffer_monitor (
+  .clk       (clk),
+  .rst_n     (rst_n),
+  .valid_q   (valid_q),
+  .link_hold (link_hold)
 );
