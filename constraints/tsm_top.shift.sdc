@@ -50,6 +50,15 @@ set_timing_derate -late  1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
+# The slices' SRAM views are typical only as well. Their instances exist
+# only where the slices' netlists are read with the top's (flat timing), and
+# the slices' own views carry the same derate inside their arcs.
+set slice_srams [get_lib_cells -quiet */fakeram_256x64]
+if {[llength $slice_srams]} {
+  set_timing_derate -early 0.90 -cell_delay $slice_srams
+  set_timing_derate -late  1.10 -cell_delay $slice_srams
+}
+
 # ----------------------------------------------------------------------------
 # Clock crossings
 # ----------------------------------------------------------------------------

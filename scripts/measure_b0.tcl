@@ -37,7 +37,13 @@ set level         $::env(FLOW_LEVEL)
 set timing_corner $::env(FLOW_CORNER)
 set spef          [expr {[info exists ::env(FLOW_SPEF)] ? $::env(FLOW_SPEF) : ""}]
 if {$level ni {tsm_slice tsm_merger tsm_top}} { give_up "unknown level '$level'" }
-if {$timing_corner ni {slow fast}} { give_up "unknown corner '$timing_corner'" }
+if {$timing_corner ni {slow typ fast}} { give_up "unknown corner '$timing_corner'" }
+
+# Slew at SS and hold at FF, unless FLOW_MEASURE names one
+set measure [expr {$timing_corner eq "fast" ? "hold" : "slew"}]
+if {[info exists ::env(FLOW_MEASURE)] && $::env(FLOW_MEASURE) ne ""} { set measure $::env(FLOW_MEASURE) }
+if {$measure ni {slew hold}} { give_up "unknown measurement '$measure'" }
+if {$measure eq "hold" && $timing_corner ne "fast"} { give_up "hold is measured at the fast corner only" }
 foreach path [list $::env(FLOW_ODB) $::env(FLOW_SDC) {*}$spef] {
   if {![file isfile $path]} { give_up "no file '$path'" }
 }
@@ -96,7 +102,7 @@ if {[info exists ::env(FLOW_B0_ALLOWANCE)] && $::env(FLOW_B0_ALLOWANCE) ne ""} {
 
 # The B0 limit applies to data nets, so pins on the clock network are left
 # out. A net counts once, at its worst pin.
-if {$timing_corner eq "slow"} {
+if {$measure eq "slew"} {
   set slew_limit 90.0
   set slews {}
   set clock_nets {}
@@ -115,18 +121,27 @@ if {$timing_corner eq "slow"} {
   }
   set nets 0
   set over 0
+  set worst_net ""
+  set worst_slew 0.0
   dict for {net values} $slews {
     if {[dict exists $clock_nets $net]} continue
     incr nets
-    if {[tcl::mathfunc::max {*}$values] > $slew_limit} { incr over }
+    set slew [tcl::mathfunc::max {*}$values]
+    if {$slew > $slew_limit} { incr over }
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_net $net
+    }
   }
   if {!$nets} { give_up "no data net timed" }
-  verdict "nets over 90 ps at SS" [expr {$over <= $allowance}] \
+  set corner_name [dict get {slow SS typ TT fast FF} $timing_corner]
+  verdict "nets over 90 ps at $corner_name" [expr {$over <= $allowance}] \
     [format "%d of %d data nets, allowance %d (of %d cells)" $over $nets $allowance $cells]
+  note "slowest data net" [format "%s %.1f ps" $worst_net $worst_slew]
 }
 
 # Endpoints with less hold slack than the B0 uncertainty, counted once each
-if {$timing_corner eq "fast"} {
+if {$measure eq "hold"} {
   set hold_margin 10.0
   set ends [find_timing_paths -path_delay min -group_path_count 10000000 -endpoint_path_count 1 \
     -slack_max $hold_margin]

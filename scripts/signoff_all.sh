@@ -93,6 +93,7 @@ done
 for level in tsm_slice tsm_merger tsm_top; do
   step "b0-check-$level" make check-b0-"$level" || failed=1
   step "b0-targets-$level" make check-targets-b0-"$level" || failed=1
+  step "b0-slew-$level" make -k check-slew-b0-"$level" || failed=1
   step "b0-scan-flush-$level" make scan-flush-b0-"$level" || failed=1
 done
 step flat-timing make flat-timing || failed=1

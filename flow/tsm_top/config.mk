@@ -29,6 +29,9 @@ export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(REGFILE_LIB) \
 export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(REGFILE_LIB) \
                           $(VIEWS)/tsm_slice/views/tsm_slice_fast.lib \
                           $(VIEWS)/tsm_merger/views/tsm_merger_fast.lib
+export TYP_LIB_FILES    = $(TC_NLDM_LIB_FILES) $(REGFILE_LIB) \
+                          $(VIEWS)/tsm_slice/views/tsm_slice_typ.lib \
+                          $(VIEWS)/tsm_merger/views/tsm_merger_typ.lib
 export GDS_ALLOW_EMPTY  = fake.*
 export ADDITIONAL_GDS   = $(VIEWS)/tsm_slice/final.gds $(VIEWS)/tsm_merger/final.gds
 
