@@ -258,7 +258,9 @@ Reset            Clock          Minimum assertion                 While asserted
 ===============  =============  ================================  ==================================
 ``trace_rst_n``  ``trace_clk``  64 ``trace_clk`` cycles and       ``ingN_ready``, ``egr_valid`` and
                                 4 ``pclk`` cycles                 ``sync_pulse`` are 0, and every APB
-                                                                  access ends with ``apb_slverr``
+                                                                  access that the slave takes while
+                                                                  it sees the trace reset ends with
+                                                                  ``apb_slverr``
 ``presetn``      ``pclk``       4 ``pclk`` cycles and             ``apb_ready`` and ``irq`` are 0
                                 8 ``trace_clk`` cycles
 ===============  =============  ================================  ==================================

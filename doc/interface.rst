@@ -108,9 +108,12 @@ The unmapped words are 0x0D to 0x0F, 0x16, 0x17, 0x1E, 0x1F, 0x26, 0x27, 0x2E,
 
 The slave follows the APB4 protocol. ``apb_addr[9:2]`` selects the word and
 ``apb_addr[1:0]`` is ignored. Every access crosses into the trace domain and
-back, so it takes wait states (``apb_ready`` low), and their number is not
-fixed. A write has taken effect in its register before ``apb_ready`` is
-returned. The rules below apply to every access.
+back, so it takes wait states (``apb_ready`` low). At the rated clocks an access
+takes at most 6 ``pclk`` cycles, its setup phase included. The sixth is needed
+only when the access directly follows another one, because the slave first
+waits to see the acknowledge of the previous access low. A write has taken
+effect in its register before ``apb_ready`` is returned. The rules below apply
+to every access.
 
 * Byte strobes are honoured on RW registers and on ``IRQ_STATUS``. A byte whose
   strobe is 0 keeps its bits.
@@ -130,8 +133,9 @@ holds every ``ingN_ready`` at 0, and flits already accepted are processed and
 leave as usual.
 
 ``STATUS.IDLE`` is 1 when no flit or packet is anywhere in the unit, counting
-the port registers, the crossings, the partitions and the egress buffer. It may
-read 0 for a few cycles after the unit has emptied, and never reads 1 while a
+the port registers, the crossings, the partitions and the egress buffer, with a
+marker counted until its rate update. It may read 0 for up to two
+``trace_clk`` cycles after the unit has emptied, and never reads 1 while a
 flit or packet remains. ``STATUS.HORIZON_VALID`` shows whether the horizon is
 valid (section 5.4 of the specification). ``STATUS.INGRESS_EN`` shows
 ``CTRL.INGRESS_EN``.
@@ -151,8 +155,9 @@ its phase error, shifted right arithmetically by ``GAIN_SHIFT`` in units of
 stops them). A marker whose phase error is ``SYNC_PERIOD >> 1`` or more in
 magnitude is discarded. The largest period is 2047 cycles, so that a cluster
 clock of up to twice the ``trace_clk`` frequency counts at most 4094 cycles
-between markers and its 12-bit delta never wraps. A write of a larger value is
-answered with ``apb_slverr`` and leaves the register unchanged.
+between markers and its 12-bit delta never wraps. A write whose value after its
+byte strobes is larger is answered with ``apb_slverr`` and leaves the register
+unchanged.
 
 ``SKEW_WINDOW`` sets the horizon to ``T - SKEW_WINDOW``. A write moves the
 horizon at once.
@@ -266,7 +271,8 @@ resource, or states that the order is free.
 | Requests                             | Outcome                                                        |
 +======================================+================================================================+
 | packets of equal time                | Unflagged packets of equal time leave in ascending cluster     |
-|                                      | number.                                                        |
+|                                      | number, except after a ``SKEW_WINDOW`` increase (section 5.4   |
+|                                      | of the specification).                                         |
 +--------------------------------------+----------------------------------------------------------------+
 | two or more late packets at once     | They leave one a cycle, ahead of any unflagged packet, lowest  |
 |                                      | stream first in the merger and lowest cluster first in a       |
@@ -281,9 +287,10 @@ resource, or states that the order is free.
 | events of one kind in several slices | The ``IRQ_STATUS`` bit is set once and each slice counts its   |
 | in one cycle                         | own event.                                                     |
 +--------------------------------------+----------------------------------------------------------------+
-| write to ``NOMINAL_RATE``,           | The order is free. A flit or marker processed in the cycle the |
-| ``GAIN_SHIFT``, ``SYNC_PERIOD`` or   | new value arrives may see the old or the new value, and every  |
-| ``SKEW_WINDOW`` during traffic       | later one sees the new value.                                  |
+| write to ``NOMINAL_RATE``,           | The order is free. A flit or marker processed while the        |
+| ``GAIN_SHIFT``, ``SYNC_PERIOD`` or   | write's access is in progress may see the old or the new       |
+| ``SKEW_WINDOW`` during traffic       | value, and every one processed after the access completes sees |
+|                                      | the new value.                                                 |
 +--------------------------------------+----------------------------------------------------------------+
 | time base load                       | Accepted only while ``CTRL.INGRESS_EN`` is 0 and the unit is   |
 |                                      | empty, otherwise answered with ``apb_slverr`` and ignored. A   |

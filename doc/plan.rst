@@ -122,14 +122,24 @@ An empty skid FIFO is bypassed and adds no cycle. Every marker, whatever its
 outcome, holds the next flit of its own cluster in the skid FIFO until its new
 rate can reach the multiplier, because its outcome is known only at the
 accumulate stage. The hold lasts at most three cycles. Flits of other clusters
-are not held.
+are not held by the marker, but the skid FIFO keeps link order, and flits
+behind a held flit wait with it.
 
 A packet takes at most 16 cycles without contention. Without contention means
 that every other cluster's bound is already past the packet's time and no other
 packet is queued ahead of it. Otherwise the packet also waits for the bounds,
 and with egress not stalled this wait ends at the latest when the horizon
-passes its time, that is ``SKEW_WINDOW`` cycles after its time. It then waits
-one cycle for each packet still ahead of it.
+passes its time, that is ``SKEW_WINDOW`` cycles after its time.
+
+Once every other cluster's bound is past its time, a packet that has reached
+its queue shows ``egr_valid`` within 7 cycles, plus one cycle for each packet
+still ahead of it. The 7 cycles are the order select's registered cluster
+values, the slice output register, the merger's input and head registers, the
+release register and the egress buffer's input and output registers. The
+bounds of the other slices reach the merger on the same path. The slices see
+the horizon two cycles after ``T``, so when the horizon ends the wait, the
+packet shows ``egr_valid`` within 9 cycles of ``T - SKEW_WINDOW`` passing its
+time.
 
 3 Formats
 =========
@@ -363,7 +373,7 @@ received. Stream s's head is released when it is late-flagged, or when
 without a valid bound holds back everything except late packets. Several
 late-flagged heads leave one a cycle, lowest stream first, and ahead of an
 unflagged head. Unflagged packets of equal time therefore leave in ascending
-cluster number.
+cluster number, except after a ``SKEW_WINDOW`` increase (section 5.4).
 
 The merger releases at most one packet a cycle and only with an egress credit.
 Choosing among the four heads, testing the rule and advancing the winner close
@@ -376,12 +386,16 @@ valid bound, so only late packets can leave.
 -----------
 
 The horizon is ``T - SKEW_WINDOW``, computed once in the top and broadcast with
-the time base. It becomes valid once the number of cycles since reset or a
-load of ``T`` reaches ``SKEW_WINDOW``, and stays valid until the next reset or
-load. A write to ``SKEW_WINDOW`` moves the horizon at once. A larger value
-moves it back, so a packet that arrives between the old and the new horizon is
-not late at entry but may leave after newer packets, and the merger then flags
-it late (section 6). The horizon is used only
+the time base. It becomes valid one cycle after the cycle in which ``T - V``
+reaches ``SKEW_WINDOW``, with V as in section 4 of the ports and registers
+document, and stays valid until the next reset or load.
+``STATUS.HORIZON_VALID`` shows the broadcast bit ``bcast_horizon_valid``. A
+write to ``SKEW_WINDOW`` moves the horizon at once. A larger value moves it
+back, so a packet that arrives between the old and the new horizon is not late
+at entry but may leave after newer packets, and the merger then flags it late
+(section 6). Such a packet whose time equals the newest released time is not
+before it, so it leaves unflagged, possibly after a packet of equal time and
+higher cluster number. The horizon is used only
 in the slices, as the lower limit of an empty cluster's bound and for the late
 rule at entry. The merger releases on bounds alone, because the bounds travel
 behind the packets and the horizon would overtake them.
@@ -583,6 +597,10 @@ acknowledge handshake through ``tsm_sync2`` synchronizers, and every register
 lives in the trace domain. ``irq`` is synchronized to ``pclk`` and driven from
 a ``pclk`` flip-flop.
 
+``pclk`` may be stopped while no APB access is in progress and neither reset
+is asserted. Trace traffic is not affected, and ``irq`` follows the
+trace-domain state again within 4 ``pclk`` cycles after ``pclk`` restarts.
+
 11.2 Resets
 -----------
 
@@ -598,9 +616,11 @@ Every flit and packet in the unit is lost, the configuration registers return to
 and the counters, ``IRQ_STATUS`` and ``IRQ_ENABLE`` are cleared, so ``irq``
 falls. SRAM and register-file contents are not cleared and are never read
 before they are written again. While it is asserted, ``ingN_ready``,
-``egr_valid`` and ``sync_pulse`` are 0, and every APB access completes with
-``apb_slverr`` because the ``pclk`` side sees the trace reset through a
-synchronizer. The ``pclk`` side keeps running.
+``egr_valid`` and ``sync_pulse`` are 0, and every APB access that the slave
+takes while it sees the trace reset completes with ``apb_slverr``. The slave
+sees the trace reset through a synchronizer and judges it when it takes an
+access, which is at the edge that ends the access's setup phase. The ``pclk``
+side keeps running.
 
 ``presetn`` alone clears only the APB slave and the interrupt synchronizer.
 While it is asserted, ``apb_ready`` and ``irq`` are 0. Trace traffic, the
@@ -608,7 +628,11 @@ registers and ``IRQ_STATUS`` are not affected.
 
 An access in flight when either reset asserts is abandoned. It completes with
 ``apb_slverr`` if the APB side is still out of reset and is dropped otherwise.
-A write that is dropped this way may or may not have reached its register.
+A write that is dropped this way has either reached its register or been
+discarded by the time the slave leaves reset. After a trace reset asserts, an
+access that the trace side had already answered may still complete normally,
+with the answer given before the reset, up to the fourth ``pclk`` edge after
+the assertion.
 
 The minimum lengths below are derived in section 14, with both clocks running.
 
@@ -622,16 +646,17 @@ Reset            Minimum assertion
 After ``trace_rst_n`` is released, the time base restarts from 0 as given in
 section 4 of the ports and registers document. ``ingN_ready`` stays 0
 until software sets ``CTRL.INGRESS_EN``, so the first flit enters only after
-that write. An APB access that begins while the ``pclk`` side still sees the
-trace reset, up to 4 ``pclk`` cycles after the release, completes with
-``apb_slverr``. A later access is performed and sees the reset values. The
-trace side ignores a request that is already high at its release until it has
-seen it low once.
+that write. An APB access that begins within 4 ``pclk`` cycles after the
+release may complete with ``apb_slverr``, and a later one is performed and
+sees the reset values. The trace side ignores a request that is already high
+at its release until it has seen it low once.
 
-After ``presetn`` is released, the slave leaves reset on the second rising
-edge of ``pclk``. An access that begins in the first cycle after the release is
-held with wait states until then and is performed normally. ``irq`` shows the
-trace-domain interrupt state again within 4 ``pclk`` cycles.
+After ``presetn`` is released, the slave's synchronized reset ends on the
+second rising edge of ``pclk``, and the third edge is the first at which the
+slave is out of reset. An access that begins in the first cycle after the
+release is held with wait states until then and is handled as one that begins
+at that edge. ``irq`` shows the trace-domain interrupt state again within 4
+``pclk`` cycles.
 
 11.3 Modes
 ----------
