@@ -936,6 +936,89 @@ module tsm_tb;
   end
 
   // ==========================================================================
+  // Backlog stream of one link
+  // ==========================================================================
+  localparam int BACKLOG_RANDOM  = 0;
+  localparam int BACKLOG_IN_TURN = 1;
+  localparam int BACKLOG_SINGLE  = 2;
+  localparam int BACKLOG_DEPTH   = 60;
+  localparam int BACKLOG_SETTLE  = 16;
+  localparam int BACKLOG_TAG     = 1000000;   // above the crafted cases' tags
+
+  bit             backlog_writing  = 0;
+  bit             backlog_counting = 0;
+  int             backlog_link     = 0;
+  int             backlog_pattern  = BACKLOG_RANDOM;
+  int             backlog_starts   = 0;
+  int             backlog_next     = 0;
+  int             backlog_tag      = BACKLOG_TAG;
+  longint         backlog_cycles   = 0;
+  longint         backlog_idle     = 0;
+  int             backlog_peak     = 0;
+  cluster_state_t backlog_state [CLUSTER_COUNT];
+  time_t          backlog_time [int];
+
+  // Data flit timed by the cluster's own count
+  function automatic fabric_flit_t backlog_flit(int cluster, bit first);
+    logic [31:0]  now;
+    flit_data_t   data;
+    fabric_flit_t entry;
+    now  = local_count(cluster);
+    data = flit_fields(KIND_DATA, 3'(cluster % CLUSTERS), DELTA_W'(now - local_previous[cluster]),
+                       new_payload(cluster));
+    local_previous[cluster] = now;
+    entry.flit          = hamming_encode(data);
+    entry.release_cycle = cycle;
+    entry.tag           = 0;
+    if (!first) begin
+      entry.tag               = backlog_tag++;
+      backlog_time[entry.tag] = apply_data(backlog_state[cluster], data);
+    end
+    return entry;
+  endfunction
+
+  // Start flits, then the pattern
+  function automatic fabric_flit_t backlog_offer();
+    int index;
+    if (backlog_starts < cluster_per_slice) begin
+      backlog_starts++;
+      return backlog_flit(backlog_link * CLUSTERS + backlog_starts - 1, 1);
+    end
+    index = backlog_next;
+    case (backlog_pattern)
+      BACKLOG_RANDOM:  index = int'($urandom_range(CLUSTERS - 1));
+      BACKLOG_IN_TURN: backlog_next = (backlog_next + 1) % CLUSTERS;
+      default: ;
+    endcase
+    return backlog_flit(backlog_link * CLUSTERS + index, 0);
+  endfunction
+
+  // A packet is counted once it has been releasable for BACKLOG_SETTLE cycles,
+  // the latency limit, to allow for the pipeline. The horizon stands for the
+  // bound of the clusters that have not started.
+  function automatic void backlog_sample();
+    int    queued;
+    time_t horizon;
+    horizon = t_low - time_t'(model_window) - time_t'(BACKLOG_SETTLE);
+    queued  = 0;
+    for (int cluster = backlog_link * cluster_per_slice; cluster < (backlog_link + 1) * cluster_per_slice;
+         cluster++) begin
+      foreach (pending[cluster][i]) begin
+        if (backlog_time.exists(pending[cluster][i].tag) &&
+            pending[cluster][i].accept_cycle <= cycle - longint'(BACKLOG_SETTLE) &&
+            time_before(backlog_time[pending[cluster][i].tag], horizon)) begin
+          queued++;
+        end
+      end
+    end
+    if (queued > backlog_peak) backlog_peak = queued;
+    if (queued > BACKLOG_DEPTH && egr_ready) begin
+      backlog_cycles++;
+      if (egr_valid !== 1'b1) backlog_idle++;
+    end
+  endfunction
+
+  // ==========================================================================
   // Pin monitor, one call for each trace cycle
   // ==========================================================================
   logic    egr_valid_before  = 1'b0;
@@ -1061,6 +1144,8 @@ module tsm_tb;
         ready_low_run[link] = (ing_ready[link] === 1'b1) ? 0 : ready_low_run[link] + 1;
       end
 
+      if (backlog_counting) backlog_sample();
+
       // Egress transfers and the hold rule
       if (egr_valid_before && !egr_ready_before) begin
         if (egr_valid !== 1'b1) begin
@@ -1165,7 +1250,10 @@ module tsm_tb;
   always @(negedge trace_clk) begin
     fabric_flit_t entry;
     for (int link = 0; link < slice_total; link++) begin
-      if (!link_holding[link]) begin
+      if (!link_holding[link] && backlog_writing && link == backlog_link) begin
+        link_current[link] = backlog_offer();
+        link_holding[link] = 1;
+      end else if (!link_holding[link]) begin
         if ((link_idle_percent[link] == 0 || $urandom_range(99) >= link_idle_percent[link]) &&
             pick_flit(link, entry)) begin
           link_current[link] = entry;
@@ -1785,7 +1873,7 @@ module tsm_tb;
     $display("TEST %s seed %0d trace period %0.3f ns pclk period %0.1f ns", test_name, seed,
              trace_period_ns, pclk_period_ns);
     if (!(test_name inside {"workload", "latency", "rate", "resync", "order", "late_horizon", "ecc",
-                            "backpressure", "apb", "reset", "reset_sweep", "reset_random"})) begin
+                            "backpressure", "apb", "reset", "reset_sweep", "reset_random", "backlog"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_test();
     end
@@ -1803,6 +1891,7 @@ module tsm_tb;
   initial begin wait (test_started); if (test_name == "apb")          begin test_apb();          finish_test(); end end
   initial begin wait (test_started); if (test_name == "reset")        begin test_reset();        finish_test(); end end
   initial begin wait (test_started); if (test_name == "reset_sweep")  begin test_reset_sweep();  finish_test(); end end
+  initial begin wait (test_started); if (test_name == "backlog")      begin test_backlog();      finish_test(); end end
 
   task automatic finish_test();
     case_id = "final";

@@ -113,7 +113,8 @@
   // Sustained workload
   // ==========================================================================
   task automatic test_workload();
-    real figure;
+    real    figure;
+    real    rate;
     longint window_start;
     begin_case("workload", "32 clusters streaming on four links, egr_ready high");
     bring_up(2048, 1024, 11, 1);
@@ -130,12 +131,99 @@
     figure = real'(egress_window_packets) / real'(egress_window_cycles);
     note($sformatf("throughput window cycles %0d to %0d: %0d packets in %0d cycles", window_start,
                    cycle, egress_window_packets, egress_window_cycles));
-    $display("FIGURE egress_packets_per_cycle %0.4f", figure);
     $display("FIGURE workload_window_start_ns %0.1f", real'(window_start) * trace_period_ns);
     $display("FIGURE workload_window_end_ns %0.1f", real'(cycle) * trace_period_ns);
     if (figure < 1.0) note("egress stayed below one packet a cycle in the window");
     quiesce(8000, 1);
     end_case();
+
+    // The figure is the lower of the window's rate and the backlog rate. Link 0
+    // carries the backlog, because the slice's sign-off puts its netlist in
+    // u_slice0.
+    backlog_phase(BACKLOG_RANDOM, 0, rate);
+    if (rate < figure) figure = rate;
+    $display("FIGURE egress_packets_per_cycle %0.4f", figure);
+  endtask
+
+  // ==========================================================================
+  // Egress rate with one busy slice
+  // ==========================================================================
+  int backlog_patterns = 3;
+  int backlog_stall    = 300;
+  int backlog_run      = 1500;
+
+  // Every cycle with more than BACKLOG_DEPTH releasable packets queued must
+  // carry a packet at the egress.
+  task automatic backlog_phase(input int pattern, input int link, output real rate);
+    string what;
+    string result;
+    int    first;
+    case (pattern)
+      BACKLOG_IN_TURN: what = "its clusters in turn";
+      BACKLOG_SINGLE:  what = "one cluster";
+      default:         what = "random clusters";
+    endcase
+    begin_case("backlog", $sformatf("link %0d writes %s at a flit a cycle, egress stalled then released",
+                                    link, what));
+    trace_reset(64);
+    wait_pclk(6);
+    all_manual();
+    egress_mode = EGRESS_READY;
+    reg_write(REG_SKEW_WINDOW, 32'd0);
+    reg_write(REG_SYNC_PERIOD, 32'd0);
+    reg_write(REG_CTRL, 32'h1);
+
+    // Start the link's clusters
+    first = link * CLUSTERS;
+    for (int cluster = first; cluster < first + cluster_per_slice; cluster++) set_drift(cluster, 0);
+    backlog_link    = link;
+    backlog_starts  = 0;
+    backlog_writing = 1;
+    while (backlog_starts < cluster_per_slice) @(posedge trace_clk);
+    backlog_writing = 0;
+    wait_all_out(2000);
+    wait_cycles(50);
+    for (int cluster = first; cluster < first + cluster_per_slice; cluster++) begin
+      backlog_state[cluster] = state_of(cluster);
+    end
+
+    // Backlog behind a stalled egress
+    backlog_time.delete();
+    backlog_pattern = pattern;
+    backlog_next    = random_range(0, CLUSTERS - 1);
+    backlog_writing = 1;
+    egress_mode     = EGRESS_STOP;
+    wait_cycles(backlog_stall);
+
+    // Egress released, link still writing
+    backlog_cycles   = 0;
+    backlog_idle     = 0;
+    backlog_peak     = 0;
+    backlog_counting = 1;
+    egress_mode      = EGRESS_READY;
+    wait_cycles(backlog_run);
+    backlog_counting = 0;
+    backlog_writing  = 0;
+    wait_all_out(4000);
+
+    rate = backlog_cycles == 0 ? 0.0 : real'(backlog_cycles - backlog_idle) / real'(backlog_cycles);
+    result = $sformatf("egress idle in %0d of %0d cycles with over %0d releasable packets queued, %0.4f packets a cycle",
+                       backlog_idle, backlog_cycles, BACKLOG_DEPTH, rate);
+    note($sformatf("backlog of %s on link %0d: %s, at most %0d queued", what, link, result, backlog_peak));
+    if (backlog_cycles == 0) begin
+      fail($sformatf("never over %0d releasable packets queued (at most %0d)", BACKLOG_DEPTH, backlog_peak));
+    end else if (backlog_idle != 0) begin
+      fail(result);
+    end
+    end_case();
+  endtask
+
+  task automatic test_backlog();
+    real rate;
+    bring_up(1024, SYNC_PERIOD_RESET, 12, 0);
+    for (int pattern = 0; pattern < backlog_patterns; pattern++) begin
+      backlog_phase(pattern, random_range(0, SLICES - 1), rate);
+    end
   endtask
 
   // ==========================================================================
