@@ -74,6 +74,7 @@
       "+test=late_horizon",
       "+test=ecc",
       "+test=backpressure",
+      "+test=backlog",
       "+test=apb",
       "+test=reset",
       "+test=reset_sweep"
