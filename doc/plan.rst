@@ -507,12 +507,17 @@ two banks of 128 bits. Bank b consists of SRAM 2b (packet bits [63:0]) and
 SRAM 2b + 1 (bits [127:64]). Slot k (0 to 63) of cluster c lives in bank k[0]
 at address ``{c, k[5:1]}``, so a cluster's consecutive slots alternate banks.
 
-Each bank does one read or one write a cycle. A refill read goes first, because
-a waiting refill starves the merger while a waiting write only holds the link.
-A write that finds its bank busy waits in a two-entry write buffer. A pop
-whose refill read would take the bank that both waiting writes need is held
-for a cycle while an entry may arrive, so the buffer never overflows and the
-refill itself is never delayed. An entry in the write buffer counts
+Each bank does one read or one write a cycle. A refill read always has its
+bank, because a waiting refill starves the merger while a waiting write only
+holds the link, so a pop is never held for a write. A write that finds its bank
+busy waits in a write buffer of ``WRITE_BUFFER_DEPTH`` = 8 entries, and each
+bank that no refill reads in a cycle writes its lowest-numbered waiting entry.
+With one refill read and one new entry a cycle the buffer drains only as fast
+as it fills, so it holds the link instead: while its waiting entries and the
+entry arriving in the cycle number more than ``WRITE_BUFFER_DEPTH`` - 6 = 2,
+``cluster_ready`` is 0 for every cluster in the next cycle. The six entries
+left free take every data flit still past the ``cluster_ready`` check
+(section 14). An entry in the write buffer counts
 as stored. A refill of a slot that is still in the write buffer takes the
 entry from the buffer. A packet goes straight into the head entries only when
 neither the SRAM nor the write buffer holds an entry of its cluster.
@@ -525,8 +530,8 @@ if trial synthesis calls for it, and never 1.
 
 The slice holds the link, keeping the next flit in the skid FIFO, while the
 next flit's cluster has fewer free entries than packets that can still be in
-flight (``cluster_ready`` is 0), or while a marker of the same cluster is
-having its rate written. A marker takes no queue entry, so it is not held by
+flight, or while the write buffer holds it (``cluster_ready`` is 0 in both
+cases), or while a marker of the same cluster is having its rate written. A marker takes no queue entry, so it is not held by
 ``cluster_ready``. Nothing is dropped.
 
 9 Merger FIFOs, credits and egress buffer
@@ -832,6 +837,19 @@ Queue
    Eight clusters of 64 slots of 128 bits need 65,536 bits, which is exactly
    four 256 x 64 SRAMs. Two head entries cover the one-cycle refill (section 8).
 
+Write buffer
+   The buffer's hold goes through the same register as ``cluster_ready``, so
+   up to six data flits can still arrive after the cycle whose count starts
+   it. It starts while more than ``WRITE_BUFFER_DEPTH`` - 6 entries would be
+   in use after the cycle, which keeps a push from ever finding the buffer
+   full. Counting the flits exactly (decode, two multiply stages, accumulate
+   and the entry register, five in all) leaves one entry free, and the probe
+   build of the bench asserts at most ``WRITE_BUFFER_DEPTH`` - 1 entries in use.
+   Eight entries let two writes wait before the link is held. In the
+   bench's sign-off runs at most four entries were in use, the longest hold
+   lasted 7 cycles, and the link was held in 0.34% of the workload run's
+   cycles (``make probes``).
+
 Merger FIFO
    A freed entry becomes a new packet in the FIFO after six register stages:
    the merger's credit output, the slice's credit input, order select, the
@@ -846,8 +864,8 @@ Egress buffer
    merger stops.
 
 Slice cells
-   The slice synthesizes to 49,096 cells, twice its first estimate of 24,000
-   (section 1.1). The following table gives its cells by unit from a synthesis
+   The slice synthesizes to 54,305 cells, more than twice its first estimate
+   of 24,000 (section 1.1). The following table gives its cells by unit from a synthesis
    that keeps every module. The own logic of ``tsm_slice`` is its port
    registers and register read, that of ``tsm_slice_front`` the decode and
    multiply pipeline and the packet format, and that of
@@ -858,41 +876,41 @@ Slice cells
    =============================  =======================  ======  ======  ==========  ===============
    Unit                           Instance                 Cells   Share   Flip-flops  Flat flip-flops
    =============================  =======================  ======  ======  ==========  ===============
-   tsm_slice, own logic           -                        702     1.3%    322         289
-   tsm_slice_front, own logic     u_front                  799     1.5%    311         311
-   tsm_skid_fifo                  u_front.u_skid           1,216   2.3%    397         397
+   tsm_slice, own logic           -                        702     1.2%    322         289
+   tsm_slice_front, own logic     u_front                  799     1.3%    311         311
+   tsm_skid_fifo                  u_front.u_skid           1,216   2.0%    397         397
    tsm_flit_syndrome              u_front.u_syndrome       280     0.5%    0           0
-   tsm_flit_decoder (two)         u_front.u_*_decoder      480     0.9%    0           0
-   tsm_rate_multiplier            u_front.u_multiplier     2,877   5.3%    66          66
-   tsm_time_corrector             u_front.u_corrector      14,607  27.1%   2,358       2,358
-   tsm_slice_counters             u_front.u_counters       1,974   3.7%    198         198
-   tsm_cluster_queues, own logic  u_queues                 12,886  23.9%   2,194       2,194
-   tsm_write_buffer               u_queues.u_write_buffer  1,725   3.2%    279         273
-   tsm_order_select               u_select                 16,301  30.3%   602         602
-   total                                                   53,847  100.0%  6,727       6,688
+   tsm_flit_decoder (two)         u_front.u_*_decoder      480     0.8%    0           0
+   tsm_rate_multiplier            u_front.u_multiplier     2,877   4.8%    66          66
+   tsm_time_corrector             u_front.u_corrector      14,579  24.5%   2,358       2,358
+   tsm_slice_counters             u_front.u_counters       1,974   3.3%    198         198
+   tsm_cluster_queues, own logic  u_queues                 12,652  21.3%   2,194       2,194
+   tsm_write_buffer               u_queues.u_write_buffer  7,137   12.0%   1,112       1,088
+   tsm_order_select               u_select                 16,696  28.1%   602         602
+   total                                                   59,392  100.0%  7,560       7,503
    =============================  =======================  ======  ======  ==========  ===============
 
    The table was generated by ``scripts/unit_cells.py``. It runs the flow's
    synthesis of the slice with the same settings and every module kept
    (``SYNTH_HIERARCHICAL`` 1, ``SYNTH_MINIMUM_KEEP_SIZE`` 0) on the RTL of
-   commit f0f483e, and reads the flat netlist of run r4, made from the same
+   commit e057fd2, and reads the flat netlist of run r20, made from the same
    RTL.
 
-   The hierarchical total is 4,751 cells (9.7%) above the flat count, because
-   no optimization crosses a kept boundary. It keeps 39 flip-flops that the
+   The hierarchical total is 5,087 cells (9.4%) above the flat count, because
+   no optimization crosses a kept boundary. It keeps 57 flip-flops that the
    flat netlist removes: 32 bits of the registered write data and one bit of
-   the sync period, which no unit reads, and the six cluster bits of the write
+   the sync period, which no unit reads, and the 24 cluster bits of the write
    buffer, which are merged there with data flip-flops of equal value. It has
-   2,427 more inverters, and 1,856 of them lie between a flip-flop and an
+   2,190 more inverters, and 1,854 of them lie between a flip-flop and an
    output port of its module. The mapped flip-flop (``DFFHQNx1``) has only an
    inverted output, which the flat mapping folds into the logic that reads
-   it. The other 2,375 logic cells come from mapping each module on its own,
-   against 91 fewer buffers and one more tie cell, and they are not broken
+   it. The other 2,840 cells (2,499 logic cells, 340 buffers and one tie cell)
+   come from mapping each module on its own, and they are not broken
    down further. The flat count of each unit cannot
    be measured, because the flat netlist names no unit in its logic cells, so
    the shares are those of the hierarchical run.
 
-   Three units hold 81% of the cells, and each repeats its work for the eight
+   Three units hold 74% of the cells, and each repeats its work for the eight
    clusters. The order select makes 36 comparisons of 48-bit times a cycle,
    28 for the pairwise order bits on values chosen from five sources and
    eight for the bounds raised to the horizon, and it has only 602
@@ -902,8 +920,11 @@ Slice cells
    pulse table and the accumulate, compare and rate update stages. The
    queues hold two head entries of 128 bits for each cluster in 2,048
    flip-flops, each loaded from the new entry, the refill (SRAM or write
-   buffer) or the next entry. The rate multiplier is a single 24 x 12 array
-   shared by the clusters and takes 5.3%. The first estimate was not broken
+   buffer) or the next entry. The write buffer's eight entries of 137 bits
+   take 12.0%, most of it in the three eight-way selects of entry data (one
+   for each bank's write and one for a refill taken from the buffer). The
+   rate multiplier is a single 24 x 12 array shared by the clusters and
+   takes 4.8%. The first estimate was not broken
    down by unit, so the excess cannot be assigned to units against it. The
    scan swap after synthesis changes no count (section 1.1).
 
