@@ -579,11 +579,20 @@ module tsm_tb;
     bit         exact_timing;
   } accepted_t;
 
+  // Fewest cycles from acceptance to the accumulate stage and from there to
+  // egr_valid, and the longest marker hold of a flit of the same cluster
+  localparam int ACCUMULATE_DELAY = 5;
+  localparam int EGRESS_DELAY     = 8;
+  localparam int MARKER_HOLD      = 3;
+
   accepted_t      pending [CLUSTER_COUNT][$];
   cluster_tracker trackers [CLUSTER_COUNT];
   order_checker   order;
   longint         marker_upper [SLICES][longint];
   longint         marker_open [SLICES][$];
+  longint         marker_accept [SLICES][longint];
+  longint         chain_order [SLICES];
+  longint         chain_latest [SLICES];
   int             tag_latency [int];
   time_t          tag_time [int];
   longint         tag_egress [int];
@@ -616,6 +625,7 @@ module tsm_tb;
     end
     for (int cluster = 0; cluster < cluster_total; cluster++) max_wait[cluster] = 0;
     for (int link = 0; link < slice_total; link++) last_link_accept[link] = -1000;
+    for (int link = 0; link < slice_total; link++) chain_order[link] = -1;
   end
 
   function automatic int pending_data(int cluster);
@@ -686,6 +696,12 @@ module tsm_tb;
     pending[flit.cluster].push_back(flit);
     if (flit.is_marker) begin
       marker_open[link].push_back(flit.link_order);
+      if (flit.exact_timing) begin
+        restart_chain(link, flit.link_order, cycle + ACCUMULATE_DELAY);
+      end else begin
+        marker_accept[link][flit.link_order] = cycle;
+        extend_chain(link);
+      end
     end
     if (decoded.corrected) corrected_count[link]++;
     if (flit_kind(decoded.data) == KIND_RESERVED) reserved_count[link]++;
@@ -732,9 +748,11 @@ module tsm_tb;
       trackers[flit.cluster].candidates = '{trackers[flit.cluster].candidates[0]};
     end
     if (flit.cluster == trace_cluster) begin
-      note($sformatf("cluster %0d marker delta %0d count %0d epoch %0d accepted %0d, %0d table options:%s",
+      note($sformatf("cluster %0d marker delta %0d count %0d epoch %0d accepted %0d, accumulated by %0d, %0d table options:%s",
                      flit.cluster, flit_delta(flit.data), flit.data[31:0], flit.data[33:32],
-                     flit.accept_cycle, options.size(), describe(flit.cluster)));
+                     flit.accept_cycle,
+                     flit.exact_timing ? flit.accept_cycle + ACCUMULATE_DELAY : upper - EGRESS_DELAY - 1,
+                     options.size(), describe(flit.cluster)));
     end
   endfunction
 
@@ -748,6 +766,7 @@ module tsm_tb;
         upper = marker_upper[flit.link][flit.link_order];
         marker_upper[flit.link].delete(flit.link_order);
       end
+      marker_accept[flit.link].delete(flit.link_order);
       take_marker_flit(flit, upper);
     end
   endfunction
@@ -758,13 +777,51 @@ module tsm_tb;
     end
   endfunction
 
+  // Earliest egress of a packet behind the marker, the tightest bound kept
+  function automatic void bound_marker(int link, longint link_order, longint upper);
+    if (!marker_upper[link].exists(link_order) || upper < marker_upper[link][link_order]) begin
+      marker_upper[link][link_order] = upper;
+    end
+  endfunction
+
   // A packet out of the egress proves that every earlier flit of its link has
   // passed its accumulate stage.
   function automatic void close_markers(int link, longint link_order);
     while (marker_open[link].size() != 0 && marker_open[link][0] < link_order) begin
-      marker_upper[link][marker_open[link][0]] = cycle;
+      bound_marker(link, marker_open[link][0], cycle);
       void'(marker_open[link].pop_front());
     end
+  endfunction
+
+  // A marker skips the cluster_ready test and waits only behind the flits
+  // ahead of it and for a marker of its own cluster, so it reaches its
+  // accumulate stage at most MARKER_HOLD + 1 cycles after the flit just ahead
+  // of it. This bounds the markers at the tail of a link's traffic, which no
+  // later packet closes.
+  function automatic void extend_chain(int link);
+    longint link_order;
+    longint latest;
+    link_order = chain_order[link] + 1;
+    while (chain_order[link] >= 0 && marker_accept[link].exists(link_order)) begin
+      latest = chain_latest[link] + MARKER_HOLD + 1;
+      if (latest < marker_accept[link][link_order] + ACCUMULATE_DELAY) begin
+        latest = marker_accept[link][link_order] + ACCUMULATE_DELAY;
+      end
+      bound_marker(link, link_order, latest + EGRESS_DELAY + 1);
+      marker_accept[link].delete(link_order);
+      chain_order[link]  = link_order;
+      chain_latest[link] = latest;
+      link_order++;
+    end
+  endfunction
+
+  function automatic void restart_chain(int link, longint link_order, longint latest);
+    longint key;
+    if (link_order <= chain_order[link]) return;
+    chain_order[link]  = link_order;
+    chain_latest[link] = latest;
+    while (marker_accept[link].first(key) && key <= link_order) marker_accept[link].delete(key);
+    extend_chain(link);
   endfunction
 
   function automatic void take_packet(packet_t packet);
@@ -793,6 +850,7 @@ module tsm_tb;
     end
     flit = pending[cluster].pop_front();
     close_markers(flit.link, flit.link_order);
+    restart_chain(flit.link, flit.link_order, cycle - EGRESS_DELAY);
 
     kind_bit = flit_kind(flit.data) != KIND_DATA;
     if (packet[PAYLOAD_W-1:0] != flit_payload(flit.data)) begin
@@ -882,6 +940,8 @@ module tsm_tb;
     for (int link = 0; link < slice_total; link++) begin
       marker_open[link].delete();
       marker_upper[link].delete();
+      marker_accept[link].delete();
+      chain_order[link] = -1;
     end
     order.clear();
     clear_counter_models();

@@ -223,7 +223,7 @@
       end
     end
     for (int link = 0; link < slice_total; link++) begin
-      if (marker_open[link].size() != 0 || marker_upper[link].num() != 0) begin
+      if (marker_open[link].size() != 0 || marker_upper[link].num() != 0 || marker_accept[link].num() != 0) begin
         fail($sformatf("link %0d markers still open after the reset", link));
       end
       if (corrected_count[link] != 0 || reserved_count[link] != 0 || beyond_max[link] != 0) begin
