@@ -142,6 +142,11 @@ not committed.
   to combinational drivers; B0 of every level SIGNOFF OPEN under its
   ``tool:`` rows alone, with own checks, flat timing and hand-off; release
   1.0.
+* r20_write_buffer.rst: refill reads never wait for a write and the
+  eight-entry write buffer holds the link instead (the egress with one busy
+  slice from 0.87 to 1.000 packets a cycle); the sign-off bench's marker
+  bound at the tail of a link's traffic; the new layout of every level
+  begun.
 
 The pictures of the placed levels are in pictures/ and short report excerpts
 in excerpts/. The pictures of the routed partitions are written by

@@ -20,19 +20,38 @@ datasheet is [doc/integration.rst](doc/integration.rst).
 
 ## Release
 
-Release 1.0 is made at commit `93abdbe`, from the release run of runs r17
-to r19: `make signoff` from a clean clone with an empty build folder, which
-built A0 and B0 of every level to GDS, ECOs included, ran the sign-off
-command on all six configurations and the project's own checks, and wrote
-the hand-off views of both revisions (record: `runs/r19_release_run.rst`,
-with runs r17 and r18 for its first parts). The run was resumed three times
+Release 1.0 is made at commit `93abdbe`, on the RTL before the write buffer
+change below. Its layouts are not those of the present RTL, and no level of
+the present RTL is signed off yet.
+
+The present RTL (commit `e057fd2` and later) lets a refill read always take
+its bank and holds the link, not a pop, while the slice's write buffer
+(now eight entries) is crowded; before it, one slice with a backlog and its
+link writing random clusters gave the egress 0.87 to 0.89 packets a cycle,
+and it now gives 1.000 (run r20). The slice's flat netlist grew from 49,096
+to 54,305 cells. The merger's RTL is unchanged. At the commit of this
+README:
+
+- the bench, the probe build and `make formal` pass on the present RTL,
+  and the top's function checks of CI were run (run r20);
+- the layout of the present RTL was begun and has not ended: the merger's
+  A0 was rebuilt from a clean build folder and the slice's A0 reached
+  detailed routing (run r20); the top's A0, B0 of every level and every
+  sign-off of the present RTL have not been run, and the figures in the
+  table below are those of release 1.0;
+- `make signoff` now also runs the B0 data-net transition check on every
+  level in both modes at SS, TT and FF, and the top's SDCs derate the
+  slices' SRAMs for flat timing; neither has run on a B0 database.
+
+Release 1.0 in brief (runs r17 to r19): `make signoff` from a clean clone
+with an empty build folder built A0 and B0 of every level to GDS, ECOs
+included, ran the sign-off command on all six configurations and the
+project's own checks, and wrote the hand-off views of both revisions
+(record: `runs/r19_release_run.rst`). The run was resumed three times
 after its session ended or its flow changed (at commits `7008a73`,
 `3678d9e` and `93abdbe`); the resumed parts rebuilt no A0 stage, and the
 later ones left out the sign-offs that an earlier part had run on the same
-databases (`SIGNOFF_SKIP`). The clone's A0
-databases equal the signed-off ones (run r17: netlists identical, SPEF
-identical but its date, GDS of the same geometry). Its B0 is the first
-clean build of the slice's ECO round and of the top's B0.
+databases (`SIGNOFF_SKIP`). At release 1.0:
 
 - A0 is signed off at every level: SIGNOFF PASS for the slice (27 checks),
   the merger (26) and the top (28) in the release run (run r18), as in runs
@@ -59,20 +78,20 @@ clean build of the slice's ECO round and of the top's B0.
   the corrected rows (SIGNOFF OPEN, 27 checks passed) and the own checks,
   flat timing and hand-off again, with no layout step rebuilt.
 
-The commits after `93abdbe` change the records and documents, the wording
-of `make signoff`'s skip line, and move a loop that two B0 stages shared
-into one procedure; on the slice that move gives both stages' databases
-equal byte for byte to the release's (run r19), and it was not run on the
-merger or the top.
+The commits from `93abdbe` to `4dd0c26` changed the records and
+documents, the wording of `make signoff`'s skip line, and moved a loop that
+two B0 stages shared into one procedure; on the slice that move gave both
+stages' databases equal byte for byte to the release's (run r19).
 
-Figures below are from the runs that the table names; this README was
-written after commit `93abdbe`, and the figures of the release run come from
-the clone at commits `3678d9e` (layout and sign-off) and `93abdbe` (the
-top's B0 sign-off and the release bars).
+The figures below are release 1.0's, from the clone at commits `3678d9e`
+(layout and sign-off) and `93abdbe` (the top's B0 sign-off and the release
+bars); they do not hold for the present RTL, whose layouts have not been
+built to the end.
 
 ## Targets and results
 
-The targets are the specification's. Every figure is from the release run
+The targets are the specification's. Every figure is from release 1.0's
+run, on the RTL before the write buffer change
 (runs r18 and r19, `runs/signoff.csv`): A0 from its sign-off and own checks
 of the A0 levels (equal to the figures of runs r4, r12 and r13, on the same
 databases), B0 from its B0 sign-offs and own checks (run r19).
@@ -90,12 +109,12 @@ databases), B0 from its B0 sign-offs and own checks (run r19).
 | static IR drop | 1.0% partitions, 2.0% top | 0.33% | 0.33% | 0.14% | 0.14% | 1.87% | 1.87% |
 | DRC and LVS | no error beyond a stock block's | pass | pass | pass | pass | pass | pass |
 | outline | 18,071 / 9,599 / 101,995 um2 | 18,070.8 | same | 9,598.1 | same | 101,994.7 | same |
-| egress throughput | 1 packet a cycle | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 |
+| egress throughput | 1 packet a cycle | 1.000 on the present RTL, with one slice backlogged and its link writing random clusters (run r20, RTL simulation); 0.87 to 0.89 on release 1.0's RTL with that pattern | | | | | |
 | latency without contention | at most 16 cycles | 16 | 16 | 16 | 16 | 16 | 16 |
 | cells added or resized (B0) | at most 5% of A0's cells | | 2.13% (1,123 added, 138 resized) | | 1.92% (550 added, 63 resized) | | 2.16% (199 added, 156 resized) |
 | largest move of an A0 cell (B0) | at most 2 um | | 1.166 um | | 0.054 um | | 0.000 um |
 | flat timing, func | setup at SS, hold at FF | | | | | +9.1 / +1.6 ps | +14.2 / +3.4 ps |
-| cells: synthesized / routed / plan | plan from the measured counts | 49,096 / 59,334 / 50,000 | 60,457 routed | 23,715 / 31,939 / 24,000 | 32,489 routed | 8,129 / 16,456 / 9,000 | 16,655 routed |
+| cells: synthesized / routed / plan | plan from the measured counts | 49,096 / 59,334 / 50,000 (present RTL: 54,305 synthesized, run r20) | 60,457 routed | 23,715 / 31,939 / 24,000 | 32,489 routed | 8,129 / 16,456 / 9,000 | 16,655 routed |
 
 ## Status
 
@@ -123,9 +142,26 @@ Closed:
 - surviving mutants: the slice's draw now catches 20, 23 and 90 (run r15),
   the merger's 1, 25 and 104 (`tb/tsm_tb_merger.svh`); `make formal` proves
   that the top's one survivor changes no output of the order select except a
-  bound that lies before every packet in the unit; the write buffer's hold
-  of a pop is bounded at 9 cycles and measured (at most 6) by `make probes`
-  (run r15);
+  bound that lies before every packet in the unit (run r15);
+- refill reads never wait for a write: the slice's write buffer has eight
+  entries and holds the link while more than two would be in use, which
+  leaves room for every data flit past the ready check (specification,
+  sections 8 and 14). The workload run and the new run `backlog` fail on
+  any idle egress cycle while more than 60 releasable packets are queued in
+  one slice; both pass at 1.000 packets a cycle, where release 1.0's RTL
+  gave 0.87 to 0.89. `make probes` asserts at most seven entries in use
+  (at most 6 seen, longest link hold 10 cycles) and was seen to fail with
+  the limit lowered to five; `make formal` passes (run r20);
+- the specification and the ports document give the reset rule for an
+  access that begins in the first cycle after a `presetn` release and the
+  bounds that a reader had to guess before (IDLE within two cycles, an APB
+  access within six `pclk` cycles, a packet within 7 cycles once the
+  bounds pass it, plus one for each packet ahead), each read off the RTL
+  and confirmed in simulation;
+- `make signoff` runs `make check-slew-b0-LEVEL` on every level (both
+  modes, SS, TT and FF, no data net over 90 ps), and the top's SDCs derate
+  the slices' SRAMs by 10% where their netlists are read with the top's.
+  Neither has run on a B0 database yet;
 - revision B0 flow: B0 constraints, `make b0-LEVEL`, B0 sign-off
   configurations with a `[frozen]` table and the changed-cell goal, the own
   checks `make check-b0-LEVEL` and `make check-slew-b0-LEVEL`, and flat
@@ -149,6 +185,26 @@ Closed:
 
 Open:
 
+- the present RTL's layouts: the slice's A0 must be built to the end (run
+  r20 stopped it in detailed routing, with 20,800 violations after the
+  router's first pass and no global-route overflow), then the top's A0, B0
+  of every level, the six sign-offs, flat timing of both revisions with the
+  slices' SRAMs derated, the own checks and the hand-off. Until then the
+  figures of the targets table are release 1.0's;
+- the specification's planned size (section 1.1) still gives the routed
+  and planned counts of release 1.0's slice, and the integration datasheet
+  its cell figures; the slice's synthesized count of the present RTL is
+  54,305;
+- the sign-off bench judges a marker by a window of cycles in which it can
+  reach its accumulate stage. In run order (cases R2.4 and bound_ties) a
+  task settles markers 12 to 13 cycles after their acceptance, and they
+  reach the stage one or two cycles after the bound that this assumes (seen
+  in a copy of the bench that recorded the real cycles); the run passes. A
+  flit's exact timing is judged by its own cluster's queue alone, not by a
+  flit of another cluster that may be held ahead of it on the link;
+- the B0 transition rows (below) were written for release 1.0's databases;
+  whether they still hold is known only after B0 is built on the present
+  RTL;
 - B0 transition at every level (signoff/pending, `tool:`): with
   propagated clocks the timer holds every pin of the clock network to the
   data-path transition limit that the B0 constraints set
