@@ -16,6 +16,8 @@ ordering_pipeline.deadlock := stuttering
 
 .PHONY: model model-counterexamples model-full tools
 
+# The pipeline model takes about 50 minutes on two threads.
+model: TIMEOUT := 7200
 model: tools
 	$(call check,messages,ordering_messages,,)
 	$(call check,pipeline,ordering_pipeline,,)
@@ -25,7 +27,9 @@ model: tools
 #------------------------------------------------------------------------------
 
 # One thread keeps the search order, so the traces are the same every run.
-# The traces count T, which costs states but not the error.
+# The traces count T, which costs states but not the error. Runs that do not
+# need the other clusters' entries leave them out, which only removes
+# behaviours, so every trace found is one of the full model.
 model-counterexamples: THREADS := 1
 model-counterexamples: EXTRA := TRACE_TIME=1
 model-counterexamples: tools
@@ -36,29 +40,35 @@ model-counterexamples: tools
 	$(call check,m_late_credit,ordering_messages,LATE_NO_CREDIT=1 PACKET_LIMIT=3,credit for a slice that holds all its credits)
 	$(call check,m_late_credit_lost,ordering_messages,LATE_NO_CREDIT=1 PACKET_LIMIT=3 MESSAGE_CHECK=0,invariant "ownership" failed)
 	$(call check,m_stopped_cluster,ordering_messages,NO_HORIZON_FLOOR=1,deadlock)
-	$(call check,p_stale_read,ordering_pipeline,STALE_BUFFER_READ=1,refill reads a slot that holds no packet)
-	$(call check,p_stale_read_lost,ordering_pipeline,STALE_BUFFER_READ=1 MESSAGE_CHECK=0,invariant "ownership" failed)
-	$(call check,p_refill_bound,ordering_pipeline,QUEUED_TIME_BOUND=1,invariant "bound behind its packets" failed)
-	$(call check,p_refill_order,ordering_pipeline,QUEUED_TIME_BOUND=1 BOUND_CHECK=0,out of (time$(comma) cluster) order)
-	$(call check,p_straight_read,ordering_pipeline,STRAIGHT_PAST_READ=1 PACKET_LIMIT=4,packet for full head entries)
-	$(call check,p_entry_bound,ordering_pipeline,ENTRY_PAST_HORIZON=1,invariant "bound behind its packets" failed)
-	$(call check,p_entry_order,ordering_pipeline,ENTRY_PAST_HORIZON=1 BOUND_CHECK=0,out of (time$(comma) cluster) order)
-	$(call check,p_entry_window,ordering_pipeline,ENTRY_PAST_HORIZON=1 BOUND_CHECK=0 ORDER_CHECK=0,on-time packet flagged late)
-	$(call check,p_slice_advance,ordering_pipeline,SLICE_LATE_ADVANCE=1,invariant "ownership" failed)
-	$(call check,p_slice_advance_twice,ordering_pipeline,SLICE_LATE_ADVANCE=1 OWNERSHIP_CHECK=0 MESSAGE_CHECK=0,packet released twice)
-	$(call check,p_merger_advance_bound,ordering_pipeline,MERGER_LATE_ADVANCE=1,invariant "bound behind its packets" failed)
-	$(call check,p_merger_advance_order,ordering_pipeline,MERGER_LATE_ADVANCE=1 BOUND_CHECK=0,out of (time$(comma) cluster) order)
-	$(call check,p_bypass_credit,ordering_pipeline,BYPASS_NO_CREDIT=1,deadlock)
+	$(call check,p_stale_read,ordering_pipeline,STALE_BUFFER_READ=1 OTHER_ENTRIES=0,refill reads a slot that holds no packet)
+	$(call check,p_stale_read_lost,ordering_pipeline,STALE_BUFFER_READ=1 MESSAGE_CHECK=0 OTHER_ENTRIES=0,invariant "ownership" failed)
+	$(call check,p_refill_bound,ordering_pipeline,QUEUED_TIME_BOUND=1 OTHER_ENTRIES=0,invariant "bound behind its packets" failed)
+	$(call check,p_refill_order,ordering_pipeline,QUEUED_TIME_BOUND=1 BOUND_CHECK=0 OTHER_ENTRIES=0,out of (time$(comma) cluster) order)
+	$(call check,p_straight_read,ordering_pipeline,STRAIGHT_PAST_READ=1 PACKET_LIMIT=4 OTHER_ENTRIES=0,packet for full head entries)
+	$(call check,p_entry_bound,ordering_pipeline,ENTRY_PAST_HORIZON=1 OTHER_ENTRIES=0,invariant "bound behind its packets" failed)
+	$(call check,p_entry_order,ordering_pipeline,ENTRY_PAST_HORIZON=1 BOUND_CHECK=0 OTHER_ENTRIES=0,out of (time$(comma) cluster) order)
+	$(call check,p_entry_window,ordering_pipeline,ENTRY_PAST_HORIZON=1 BOUND_CHECK=0 ORDER_CHECK=0 OTHER_ENTRIES=0,on-time packet flagged late)
+	$(call check,p_slice_advance,ordering_pipeline,SLICE_LATE_ADVANCE=1 OTHER_ENTRIES=0,invariant "ownership" failed)
+	$(call check,p_slice_advance_twice,ordering_pipeline,SLICE_LATE_ADVANCE=1 OWNERSHIP_CHECK=0 MESSAGE_CHECK=0 OTHER_ENTRIES=0,packet released twice)
+	$(call check,p_merger_advance_bound,ordering_pipeline,MERGER_LATE_ADVANCE=1 OTHER_ENTRIES=0,invariant "bound behind its packets" failed)
+	$(call check,p_merger_advance_order,ordering_pipeline,MERGER_LATE_ADVANCE=1 BOUND_CHECK=0 OTHER_ENTRIES=0,out of (time$(comma) cluster) order)
+	$(call check,p_bypass_credit,ordering_pipeline,BYPASS_NO_CREDIT=1 OTHER_ENTRIES=0,deadlock)
+	$(call check,p_pop_hold,ordering_pipeline,POP_HOLD=1 WRITE_BUFFER_DEPTH=2,pop held by the write buffer)
+	$(call check,p_in_flight,ordering_pipeline,IN_FLIGHT=1,push finds the write buffer full)
 
 #------------------------------------------------------------------------------
 # Larger sizes, about 30 minutes in all
 #------------------------------------------------------------------------------
 
+# The deeper age range leaves out the other clusters' entries, which would
+# give it more states than the timeout allows. The write buffer checks count
+# entries and do not depend on ages.
+
 model-full: TIMEOUT := 3600
 model-full: tools
 	$(call check,messages_three,ordering_messages,PACKET_LIMIT=3,)
-	$(call check,pipeline_age3,ordering_pipeline,AGE_LIMIT=3 AGE_FLOOR=4,)
-	$(call check,p_late_last,ordering_pipeline,LATE_LAST=1 AGE_LIMIT=3 AGE_FLOOR=4,out of (time$(comma) cluster) order)
+	$(call check,pipeline_age3,ordering_pipeline,AGE_LIMIT=3 AGE_FLOOR=4 OTHER_ENTRIES=0,)
+	$(call check,p_late_last,ordering_pipeline,LATE_LAST=1 AGE_LIMIT=3 AGE_FLOOR=4 OTHER_ENTRIES=0,out of (time$(comma) cluster) order)
 
 tools:
 	@command -v $(RUMUR) > /dev/null || { echo "rumur not found (apt-get install -y rumur)"; exit 1; }

@@ -6,6 +6,8 @@
 -- One rule firing is one trace_clk cycle. Its parameters are the inputs of the
 -- cycle: the flit formatted by the slice front, a refill read of one of the
 -- slice's other clusters, and a new packet of another slice at the merger.
+-- The other clusters of the slice appear only as bank reads and as entries
+-- that pass through the write buffer.
 -- Times are held as ages behind T, as in ordering_messages.m.
 
 const
@@ -18,6 +20,7 @@ const
   MERGER_LATE_ADVANCE : 0;
   BYPASS_NO_CREDIT    : 0;
   LATE_LAST           : 0;
+  POP_HOLD            : 0;
 
   -- checks, 0 to let a later one report
   MESSAGE_CHECK       : 1;
@@ -25,6 +28,10 @@ const
   ORDER_CHECK         : 1;
   BOUND_CHECK         : 1;
   WINDOW_CHECK        : 1;
+
+  -- 0 to leave out the entries of the other clusters, which multiply the
+  -- states
+  OTHER_ENTRIES       : 1;
 
   -- 1 to count T in the traces, which multiplies the states
   TRACE_TIME          : 0;
@@ -36,7 +43,7 @@ const
   HEAD_DEPTH          : 2;
   SLOTS               : 2;
   BANKS               : 2;
-  BUFFER_DEPTH        : 2;
+  WRITE_BUFFER_DEPTH  : 3;
   FIFO_DEPTH          : 2;
   PACKET_LIMIT        : 3;
   WINDOW              : 1;
@@ -44,13 +51,19 @@ const
   AGE_FLOOR           : 3;
   LIVE_LIMIT          : 8;
 
+  -- The link is held from the cycle after more than WRITE_BUFFER_DEPTH -
+  -- IN_FLIGHT writes are counted. The entry register and the flit accepted
+  -- in the cycle of the count still reach the write buffer.
+  IN_FLIGHT           : 2;
+
 type
   local_t   : 0..LOCALS-1;
   cluster_t : 0..OTHER_CLUSTER;
   slot_t    : 0..SLOTS-1;
   age_t     : 0..AGE_FLOOR;
-  flit_t    : enum { NO_FLIT, DATA, MARKER };
+  flit_t    : enum { NO_FLIT, DATA, MARKER, OTHER_DATA };
   bank_t    : 0..BANKS-1;
+  index_t   : 0..WRITE_BUFFER_DEPTH-1;
 
   -- beyond and seq are observer fields with no hardware behind them
   packet_t : record
@@ -76,15 +89,14 @@ type
     packet : array [0..HEAD_DEPTH-1] of packet_t;
   end;
 
+  -- an entry of another cluster of the slice keeps only its bank
   buffered_t : record
+    valid   : boolean;
+    foreign : boolean;
+    bank    : bank_t;
     cluster : local_t;
     slot    : slot_t;
     packet  : packet_t;
-  end;
-
-  buffer_t : record
-    count : 0..BUFFER_DEPTH;
-    entry : array [0..BUFFER_DEPTH-1] of buffered_t;
   end;
 
   readback_t : record
@@ -110,6 +122,8 @@ var
 
   -- slice front registers
   entry        : holder_t;
+  other_entry  : 0..BANKS;
+  link_hold    : boolean;
   started      : array [local_t] of boolean;
   last_time    : array [local_t] of age_t;
 
@@ -119,7 +133,7 @@ var
   write_slot   : array [local_t] of slot_t;
   read_slot    : array [local_t] of slot_t;
   stored       : array [local_t] of 0..SLOTS;
-  buffer       : buffer_t;
+  buffer       : array [index_t] of buffered_t;
   readback     : readback_t;
 
   -- order select and stream
@@ -210,6 +224,50 @@ end;
 function next_slot(slot: slot_t): slot_t;
 begin
   return (slot + 1) % SLOTS;
+end;
+
+-------------------------------------------------------------------------------
+-- Write buffer
+-------------------------------------------------------------------------------
+
+function local_entry(i: index_t): boolean;
+begin
+  return buffer[i].valid & !buffer[i].foreign;
+end;
+
+function buffer_holds(c: local_t; slot: slot_t): boolean;
+begin
+  return exists i: index_t do
+    local_entry(i) & buffer[i].cluster = c & buffer[i].slot = slot
+  endexists;
+end;
+
+function writes_waiting(b: bank_t): 0..WRITE_BUFFER_DEPTH;
+var total: 0..WRITE_BUFFER_DEPTH;
+begin
+  total := 0;
+  for i: index_t do
+    if buffer[i].valid & buffer[i].bank = b then
+      total := total + 1;
+    endif;
+  endfor;
+  return total;
+end;
+
+-- waiting entries and the entry register, as counted for the link hold
+function writes_pending(): 0..WRITE_BUFFER_DEPTH + 1;
+var total: 0..WRITE_BUFFER_DEPTH + 1;
+begin
+  total := 0;
+  for i: index_t do
+    if buffer[i].valid then
+      total := total + 1;
+    endif;
+  endfor;
+  if entry.valid | other_entry < BANKS then
+    total := total + 1;
+  endif;
+  return total;
 end;
 
 -------------------------------------------------------------------------------
@@ -308,6 +366,67 @@ begin
     endif;
   endfor;
   return true;
+end;
+
+-- The entry register holds an entry that goes to the write buffer, not
+-- straight to the head entries.
+function entry_to_store(): boolean;
+var c: local_t;
+begin
+  if other_entry < BANKS then
+    return true;
+  endif;
+  if !entry.valid then
+    return false;
+  endif;
+  c := entry.packet.cluster;
+  return stored[c] > 0 | reading(c) | heads[c].count = HEAD_DEPTH;
+end;
+
+-- The refill read of cluster c takes the bank of at least count waiting
+-- writes while an entry is stored.
+function refill_crowds(c: local_t; count: 1..WRITE_BUFFER_DEPTH): boolean;
+begin
+  return stored[c] > 0 & !buffer_holds(c, read_slot[c]) & entry_to_store()
+         & writes_waiting(bank_of(read_slot[c])) >= count;
+end;
+
+-- POP_HOLD holds a pop whose refill read takes the bank of every buffered
+-- write while an entry is stored.
+function pop_blocked(c: local_t): boolean;
+begin
+  return POP_HOLD = 1 & refill_crowds(c, WRITE_BUFFER_DEPTH);
+end;
+
+-- late heads first, then the one head before every other bound
+function slice_choice(veto: boolean): pop_t;
+var choice: pop_t;
+begin
+  choice.valid := false;
+  undefine choice.cluster;
+  if credits > 0 then
+    for j: local_t do
+      if !choice.valid & heads[j].count > 0 & heads[j].packet[0].late
+         & !(veto & pop_blocked(j)) then
+        choice.valid := true;
+        choice.cluster := j;
+      endif;
+    endfor;
+    for j: local_t do
+      if !choice.valid & slice_may_send(j) & !(veto & pop_blocked(j)) then
+        choice.valid := true;
+        choice.cluster := j;
+      endif;
+    endfor;
+  endif;
+  return choice;
+end;
+
+function slice_chooses(c: local_t): boolean;
+var choice: pop_t;
+begin
+  choice := slice_choice(false);
+  return choice.valid & choice.cluster = c;
 end;
 
 -------------------------------------------------------------------------------
@@ -427,19 +546,12 @@ begin
       endif;
     endfor;
   endfor;
-  for i: 0..BUFFER_DEPTH-1 do
-    if i < buffer.count & packet_blocks(buffer.entry[i].packet) then
+  for i: index_t do
+    if local_entry(i) & packet_blocks(buffer[i].packet) then
       return false;
     endif;
   endfor;
   return true;
-end;
-
-function buffer_holds(c: local_t; slot: slot_t): boolean;
-begin
-  return exists i: 0..BUFFER_DEPTH-1 do
-    i < buffer.count & buffer.entry[i].cluster = c & buffer.entry[i].slot = slot
-  endexists;
 end;
 
 -- slot k of cluster c counted from its read pointer
@@ -472,9 +584,9 @@ end;
 
 function stored_packet(c: local_t; slot: slot_t): packet_t;
 begin
-  for i: 0..BUFFER_DEPTH-1 do
-    if i < buffer.count & buffer.entry[i].cluster = c & buffer.entry[i].slot = slot then
-      return buffer.entry[i].packet;
+  for i: index_t do
+    if local_entry(i) & buffer[i].cluster = c & buffer[i].slot = slot then
+      return buffer[i].packet;
     endif;
   endfor;
   return memory[c][slot];
@@ -636,7 +748,11 @@ begin
     next_seq[c] := false;
     expect_seq[c] := false;
   endfor;
-  buffer.count := 0;
+  for i: index_t do
+    buffer[i].valid := false;
+  endfor;
+  other_entry := BANKS;
+  link_hold := false;
   readback.valid := false;
   pending_pop.valid := false;
   credits := FIFO_DEPTH;
@@ -660,16 +776,10 @@ end;
 -- Cycle procedures
 -------------------------------------------------------------------------------
 
-procedure drop_buffer_entry(index: 0..BUFFER_DEPTH-1);
-var k: 0..BUFFER_DEPTH;
+procedure clear_entry(i: index_t);
 begin
-  k := index;
-  while k + 1 < buffer.count do
-    buffer.entry[k] := buffer.entry[k + 1];
-    k := k + 1;
-  end;
-  undefine buffer.entry[buffer.count - 1];
-  buffer.count := buffer.count - 1;
+  undefine buffer[i];
+  buffer[i].valid := false;
 end;
 
 procedure push_head(var target: heads_t; p: packet_t);
@@ -691,16 +801,21 @@ end;
 -- One cycle
 -------------------------------------------------------------------------------
 
-ruleset flit: flit_t; c_in: local_t; age_in: 0..AGE_LIMIT;
+ruleset flit: flit_t; c_in: local_t; age_in: 0..AGE_LIMIT; bank_in: bank_t;
         foreign: 0..BANKS; deliver: boolean; other_age: 0..WINDOW do
   rule "cycle"
-    -- front input: nothing, a packet or a marker of cluster c_in
+    -- front input: nothing, a packet or a marker of cluster c_in, or a
+    -- packet of another cluster for bank bank_in
     (flit = NO_FLIT -> (c_in = 0 & age_in = 0))
+    & (flit != OTHER_DATA -> bank_in = 0)
+    & (flit = OTHER_DATA -> (OTHER_ENTRIES = 1 & c_in = 0 & age_in = 0
+                             & !link_hold))
     & (flit = MARKER -> (age_in = 0 & occupancy(c_in) = 0
                          & (!started[c_in] | last_time[c_in] > 0)))
     -- The front admits a packet only while an SRAM slot is free for it. A
     -- free head entry is not counted, because a refill may still need it.
-    & (flit = DATA -> (stored[c_in] + (entry_for(c_in) ? 1 : 0) < SLOTS
+    & (flit = DATA -> (!link_hold
+                       & stored[c_in] + (entry_for(c_in) ? 1 : 0) < SLOTS
                        & packets_live() < PACKET_LIMIT
                        & (horizon_valid() | age_in <= elapsed)
                        & (started[c_in] -> age_in <= last_time[c_in])
@@ -711,18 +826,25 @@ ruleset flit: flit_t; c_in: local_t; age_in: 0..AGE_LIMIT;
                    & (!other_head.valid | merger_choice() = 1)))
     & (!deliver -> other_age = 0)
     & (quiet -> (flit = NO_FLIT & foreign = BANKS & !deliver))
-    -- a read by another cluster matters only to a write
-    & (foreign < BANKS -> (entry.valid | buffer.count > 0))
+    -- A read by another cluster matters only to a waiting write of its bank.
+    -- POP_HOLD holds it as it holds a pop of the two clusters.
+    & (foreign < BANKS -> (writes_waiting(foreign) > 0
+                           & !(POP_HOLD = 1 & entry_to_store()
+                               & writes_waiting(foreign) = WRITE_BUFFER_DEPTH)))
   ==>
   var cand: stamp_t;
   var select: pop_t;
   var pop: pop_t;
   var straight: boolean;
   var read: readback_t;
+  var free_select: pop_t;
   var bank_read: array [bank_t] of boolean;
-  var bank_written: array [bank_t] of boolean;
-  var drain: array [0..BUFFER_DEPTH-1] of boolean;
+  var bank_written: boolean;
+  var taken: array [index_t] of boolean;
+  var written: array [index_t] of boolean;
+  var hold_next: boolean;
   var found: boolean;
+  var free: index_t;
   var slot: slot_t;
   var c: local_t;
   var next_heads: array [local_t] of heads_t;
@@ -739,23 +861,16 @@ ruleset flit: flit_t; c_in: local_t; age_in: 0..AGE_LIMIT;
 
     cand := slice_bound();
 
-    -- late heads first, then the one head before every other bound
-    select.valid := false;
-    undefine select.cluster;
-    if credits > 0 then
-      for j: local_t do
-        if !select.valid & heads[j].count > 0 & heads[j].packet[0].late then
-          select.valid := true;
-          select.cluster := j;
-        endif;
-      endfor;
-      for j: local_t do
-        if !select.valid & slice_may_send(j) then
-          select.valid := true;
-          select.cluster := j;
-        endif;
-      endfor;
-    endif;
+    -- the queues never change the order select's choice
+    select := slice_choice(true);
+    free_select := slice_choice(false);
+    assert select.valid = free_select.valid
+           & (!select.valid | select.cluster = free_select.cluster)
+           "pop held by the write buffer";
+
+    -- link hold from the waiting writes, before this cycle's writes and takes
+    hold_next := POP_HOLD = 0
+                 & writes_pending() > WRITE_BUFFER_DEPTH - IN_FLIGHT;
 
     if SLICE_LATE_ADVANCE = 1 then
       pop := pending_pop;
@@ -781,7 +896,10 @@ ruleset flit: flit_t; c_in: local_t; age_in: 0..AGE_LIMIT;
 
     for b: bank_t do
       bank_read[b] := false;
-      bank_written[b] := false;
+    endfor;
+    for i: index_t do
+      taken[i] := false;
+      written[i] := false;
     endfor;
     read.valid := false;
     undefine read.cluster;
@@ -801,12 +919,12 @@ ruleset flit: flit_t; c_in: local_t; age_in: 0..AGE_LIMIT;
         read.cluster := c;
         found := false;
         if STALE_BUFFER_READ = 0 then
-          for i: 0..BUFFER_DEPTH-1 do
-            if !found & i < buffer.count
-               & buffer.entry[i].cluster = c & buffer.entry[i].slot = slot then
+          for i: index_t do
+            if !found & local_entry(i)
+               & buffer[i].cluster = c & buffer[i].slot = slot then
               found := true;
-              read.packet := buffer.entry[i].packet;
-              drop_buffer_entry(i);
+              taken[i] := true;
+              read.packet := buffer[i].packet;
             endif;
           endfor;
         endif;
@@ -829,50 +947,68 @@ ruleset flit: flit_t; c_in: local_t; age_in: 0..AGE_LIMIT;
     -- Write buffer drains into the banks that are not read
     ---------------------------------------------------------------------------
 
-    for i: 0..BUFFER_DEPTH-1 do
-      drain[i] := false;
-    endfor;
-    for i: 0..BUFFER_DEPTH-1 do
-      if i < buffer.count then
-        slot := buffer.entry[i].slot;
-        if !bank_read[bank_of(slot)] & !bank_written[bank_of(slot)] then
-          bank_written[bank_of(slot)] := true;
-          drain[i] := true;
-          assert isundefined(memory[buffer.entry[i].cluster][slot].age)
-                 "write buffer overwrites a stored packet";
-          memory[buffer.entry[i].cluster][slot] := buffer.entry[i].packet;
+    -- A taken entry is not written, and it stays allocated until the edge.
+    for b: bank_t do
+      bank_written := bank_read[b];
+      for i: index_t do
+        if !bank_written & buffer[i].valid & !taken[i] & buffer[i].bank = b then
+          bank_written := true;
+          written[i] := true;
+          if !buffer[i].foreign then
+            assert isundefined(memory[buffer[i].cluster][buffer[i].slot].age)
+                   "write buffer overwrites a stored packet";
+            memory[buffer[i].cluster][buffer[i].slot] := buffer[i].packet;
+          endif;
         endif;
-      endif;
+      endfor;
     endfor;
-    for i := BUFFER_DEPTH - 1 to 0 by -1 do
-      if drain[i] then
-        drop_buffer_entry(i);
+    for i: index_t do
+      if written[i] then
+        clear_entry(i);
       endif;
     endfor;
 
     ---------------------------------------------------------------------------
-    -- Entry register into the queue
+    -- Entry register into the write buffer
     ---------------------------------------------------------------------------
+
+    found := false;
+    for i: index_t do
+      if !found & !buffer[i].valid then
+        found := true;
+        free := i;
+      endif;
+    endfor;
 
     if entry.valid & !straight then
       c := entry.packet.cluster;
       assert stored[c] < SLOTS "entry for a full queue";
-      slot := write_slot[c];
-      write_slot[c] := next_slot(slot);
-      stored[c] := stored[c] + 1;
-      if !bank_read[bank_of(slot)] & !bank_written[bank_of(slot)] then
-        bank_written[bank_of(slot)] := true;
-        memory[c][slot] := entry.packet;
-      elsif buffer.count < BUFFER_DEPTH then
-        buffer.entry[buffer.count].cluster := c;
-        buffer.entry[buffer.count].slot := slot;
-        buffer.entry[buffer.count].packet := entry.packet;
-        buffer.count := buffer.count + 1;
-      else
-        assert MESSAGE_CHECK = 0 "write buffer overflow";
-        stored[c] := stored[c] - 1;
+      assert found | MESSAGE_CHECK = 0 "push finds the write buffer full";
+      if found then
+        slot := write_slot[c];
+        write_slot[c] := next_slot(slot);
+        stored[c] := stored[c] + 1;
+        buffer[free].valid := true;
+        buffer[free].foreign := false;
+        buffer[free].bank := bank_of(slot);
+        buffer[free].cluster := c;
+        buffer[free].slot := slot;
+        buffer[free].packet := entry.packet;
+      endif;
+    elsif other_entry < BANKS then
+      assert found | MESSAGE_CHECK = 0 "push finds the write buffer full";
+      if found then
+        buffer[free].valid := true;
+        buffer[free].foreign := true;
+        buffer[free].bank := other_entry;
       endif;
     endif;
+
+    for i: index_t do
+      if taken[i] then
+        clear_entry(i);
+      endif;
+    endfor;
 
     ---------------------------------------------------------------------------
     -- Head entries: pop, data of the last refill read, straight entry
@@ -1040,9 +1176,14 @@ ruleset flit: flit_t; c_in: local_t; age_in: 0..AGE_LIMIT;
       pending_pop := select;
     endif;
 
+    link_hold := hold_next;
+
     undefine entry;
     entry.valid := false;
-    if flit = DATA then
+    other_entry := BANKS;
+    if flit = OTHER_DATA then
+      other_entry := bank_in;
+    elsif flit = DATA then
       entry.valid := true;
       entry.packet.age := age_in;
       entry.packet.cluster := c_in;
@@ -1098,9 +1239,9 @@ ruleset flit: flit_t; c_in: local_t; age_in: 0..AGE_LIMIT;
           endif;
         endfor;
       endfor;
-      for i: 0..BUFFER_DEPTH-1 do
-        if i < buffer.count then
-          age_packet(buffer.entry[i].packet);
+      for i: index_t do
+        if local_entry(i) then
+          age_packet(buffer[i].packet);
         endif;
       endfor;
       if readback.valid then
@@ -1162,3 +1303,20 @@ cover "head entries short of a pending refill"
   exists c: local_t do
     stored[c] > 0 & !reading(c) & heads[c].count < HEAD_DEPTH
   endexists;
+
+cover "link held"
+  link_hold;
+
+-- Without the other clusters' entries the buffer never holds two entries,
+-- so these two are met at once. An unmet cover is reported as an error.
+cover "write buffer full"
+  OTHER_ENTRIES = 0
+  | forall i: index_t do buffer[i].valid endforall;
+
+-- the case that the old rule held: a refill read of the bank of two waiting
+-- writes while an entry is stored
+cover "refill on the bank of two waiting writes"
+  OTHER_ENTRIES = 0
+  | exists c: local_t do
+      refill_crowds(c, 2) & slice_chooses(c)
+    endexists;
