@@ -429,7 +429,8 @@ horizon passes every queued packet.
   time without a packet, and the slice and merger release rules with their
   credits. A message that a state does not expect is an error.
 * The pipeline model follows one slice cycle by cycle: head entries of two,
-  SRAM slots with a one-cycle read, the two-entry write buffer, the straight
+  SRAM slots with a one-cycle read, the write buffer with its link hold
+  (three entries, for the model's two flits in flight), the straight
   path, the order select with the cluster bound rules, the output register,
   and the merger's head registers and credits, with only the stalls and
   bypasses of sections 5 and 8.
@@ -438,10 +439,15 @@ Both check ownership (a packet is in exactly one place), data (no packet lost
 or released twice), order (unflagged packets leave in time and cluster order),
 that no packet is flagged late while every cluster keeps within the window,
 that a bound never passes its packets, and deadlock. Both pass with the rules
-of this specification: the message model in 2,755,885 states (113 s on two
-threads) and the pipeline model in 1,940,900 states (139 s). The rules that the plan held before its reviews give
-the counterexamples in the following table (``make model-counterexamples``),
-and each is a case of the testbench.
+of this specification: the message model in 2,755,885 states (164 s on two
+threads) and the pipeline model in 20,427,782 states (2,840 s), with the
+entries of the slice's other clusters free to take a write buffer entry for
+either bank in any cycle. The pipeline model also checks that no push finds
+the write buffer full and that the order select's choice is never held by
+the queues. The rules that the plan held before its reviews, the pop hold
+that the write buffer had before and a buffer hold that counts one flit
+fewer in flight give the counterexamples in the following table (``make
+model-counterexamples``), and each is a case of the testbench.
 
 =======================================================  =================================================  ==================
 Rule before the fix                                      Counterexample                                     Bench run
@@ -457,6 +463,8 @@ entry's late test against an older horizon               bound passes its packet
 head advanced a cycle after it is chosen, slice            packet released twice                              order (DR1)
 head advanced a cycle after it is chosen, merger           bound passes its packet                            order (DR1)
 bypass without a credit check                            deadlock                                           backpressure
+pop held while both waiting writes need its bank          pop held by the write buffer                       workload, backlog
+write buffer hold counting one flit fewer in flight      push finds the write buffer full                   probes
 =======================================================  =================================================  ==================
 
 The models also showed four weaknesses of the rules as written. The RTL was
@@ -480,16 +488,11 @@ reasons.
   every bench run, and a cluster drains at one packet a cycle in the DR3 case
   of run backpressure. That case fills the queue before the first pop, so
   only the assertion covers the model's path.
-- The write buffer cannot overflow: a pop whose refill would meet the bank of
-  both waiting writes is held for a cycle while an entry may be stored (see
-  section 8), and the assertion ``push_has_room`` holds in every bench run.
-  Each held cycle writes the older waiting entry, so a hold goes on only
-  while every cycle stores a new entry in that bank. A cluster's
-  consecutive slots alternate banks, so those stores come from different
-  clusters, and a hold lasts at most ``CLUSTERS`` + 1 = 9 cycles. The probe
-  build of the bench (``make probes``) asserts this limit in every bench
-  run. The longest hold it measured was 3 cycles in run workload, 4 in run
-  backpressure and 6 in run reset.
+- The write buffer cannot overflow, and no pop waits for it: its hold stops
+  the link while enough entries stay free for every data flit past the
+  ready check (sections 8 and 14), and the assertion ``push_has_room``
+  holds in every bench run. The probe build of the bench (``make probes``)
+  also asserts at most ``WRITE_BUFFER_DEPTH`` - 1 entries in use.
 
 model/RESULTS.rst gives the traces and every decision the models had to make.
 
