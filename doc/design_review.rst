@@ -149,3 +149,20 @@ table shows.
 |       | 4096 cycles early, and a marker after a whole idle |          | with apb_slverr and ignored (ports and registers,  |                          |
 |       | period carries 3904 and is rejected.               |          | section 3.4).                                      |                          |
 +-------+----------------------------------------------------+----------+----------------------------------------------------+--------------------------+
+
+3 Cases found in verification
+=============================
+
+The following case was found in the RTL after the reviews, and is kept in the
+same form.
+
++-------+----------------------------------------------------+----------+----------------------------------------------------+--------------------------+
+| ID    | Failing case                                       | Severity | Fix                                                | Covered by               |
++=======+====================================================+==========+====================================================+==========================+
+| V1    | One slice holds over 60 releasable packets while   | high     | A refill read always has its bank and no pop is    | runs workload and        |
+|       | its link writes random clusters at a flit a cycle. |          | held. The write buffer has 8 entries and holds the | backlog, make probes,    |
+|       | A pop whose refill needs the bank of both waiting  |          | link (every cluster_ready 0) while more than 2     | the pipeline model       |
+|       | writes is held, the order select drops that head,  |          | would be in use, so 6 stay free for the data flits |                          |
+|       | and when it is the least the slice sends nothing.  |          | past the ready check (sections 7, 8 and 14). The   |                          |
+|       | The egress falls to about 0.87 packets a cycle.    |          | link, not the merger, waits for a write.           |                          |
++-------+----------------------------------------------------+----------+----------------------------------------------------+--------------------------+
