@@ -1017,15 +1017,21 @@ module tsm_tb;
   int             backlog_peak     = 0;
   cluster_state_t backlog_state [CLUSTER_COUNT];
   time_t          backlog_time [int];
+  logic [42:0]    backlog_bits     = '0;
 
-  // Data flit timed by the cluster's own count
+  // Data flit timed by the cluster's own count. The free payload bits of
+  // successive flits are complements, so that any two entries loaded in a
+  // row see both values of every bit.
   function automatic fabric_flit_t backlog_flit(int cluster, bit first);
-    logic [31:0]  now;
-    flit_data_t   data;
-    fabric_flit_t entry;
-    now  = local_count(cluster);
-    data = flit_fields(KIND_DATA, 3'(cluster % CLUSTERS), DELTA_W'(now - local_previous[cluster]),
-                       new_payload(cluster));
+    logic [31:0]          now;
+    logic [PAYLOAD_W-1:0] payload;
+    flit_data_t           data;
+    fabric_flit_t         entry;
+    now           = local_count(cluster);
+    payload       = new_payload(cluster);
+    backlog_bits  = ~backlog_bits;
+    payload[42:0] = backlog_bits;
+    data = flit_fields(KIND_DATA, 3'(cluster % CLUSTERS), DELTA_W'(now - local_previous[cluster]), payload);
     local_previous[cluster] = now;
     entry.flit          = hamming_encode(data);
     entry.release_cycle = cycle;

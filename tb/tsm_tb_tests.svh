@@ -148,7 +148,6 @@
   // ==========================================================================
   // Egress rate with one busy slice
   // ==========================================================================
-  int backlog_patterns = 3;
   int backlog_stall    = 300;
   int backlog_run      = 1500;
 
@@ -189,6 +188,7 @@
 
     // Backlog behind a stalled egress
     backlog_time.delete();
+    backlog_bits    = 43'({$urandom, $urandom});
     backlog_pattern = pattern;
     backlog_next    = random_range(0, CLUSTERS - 1);
     backlog_writing = 1;
@@ -221,9 +221,17 @@
   task automatic test_backlog();
     real rate;
     bring_up(1024, SYNC_PERIOD_RESET, 12, 0);
-    for (int pattern = 0; pattern < backlog_patterns; pattern++) begin
-      backlog_phase(pattern, random_range(0, SLICES - 1), rate);
+
+    // Clusters in turn and random clusters on every link
+    // Refill reads and writes then meet on the banks of each slice, which
+    // is what fills the deeper write buffer entries.
+    for (int link = 0; link < SLICES; link++) begin
+      backlog_phase(BACKLOG_IN_TURN, link, rate);
+      backlog_phase(BACKLOG_RANDOM, link, rate);
     end
+
+    // One cluster on a random link
+    backlog_phase(BACKLOG_SINGLE, random_range(0, SLICES - 1), rate);
   endtask
 
   // ==========================================================================
@@ -1810,26 +1818,30 @@
     begin_case("reset", "trace reset while every slice counts a corrected flit in each cycle");
     // Flits with a delta of 0 are late at once, so every link runs at one flit
     // a cycle, and each flit has one payload bit in error. No event of the
-    // flits under way may reach IRQ_STATUS through the reset.
+    // flits under way may reach IRQ_STATUS through the reset. Each round moves
+    // the cluster order by one, so that every cluster of every slice has a
+    // flit at the accumulate stage at the reset edge once.
     all_manual();
-    for (int step = 0; step < corrected_flits; step++) begin
-      for (int link = 0; link < slice_total; link++) begin
-        send_flit(link * CLUSTERS + step % CLUSTERS, KIND_DATA, 0, new_payload(link * CLUSTERS + step % CLUSTERS),
-                  flit_t'(1) << (step % PAYLOAD_W), 0, 1);
+    for (int shift = 0; shift < CLUSTERS; shift++) begin
+      for (int step = 0; step < corrected_flits; step++) begin
+        for (int link = 0; link < slice_total; link++) begin
+          send_flit(link * CLUSTERS + (step + shift) % CLUSTERS, KIND_DATA, 0,
+                    new_payload(link * CLUSTERS + (step + shift) % CLUSTERS), flit_t'(1) << (step % PAYLOAD_W), 0, 1);
+        end
       end
+      wait_cycles(corrected_flits / 2);
+      for (int link = 0; link < slice_total; link++) begin
+        if (direct[link].size() == 0) fail($sformatf("link %0d ran dry before the reset", link));
+      end
+      trace_reset(64);
+      for (int link = 0; link < slice_total; link++) direct[link].delete();
+      wait_pclk(6);
+      check_reset_values();
+      reg_write(REG_SKEW_WINDOW, 32'd300);
+      reg_write(REG_SYNC_PERIOD, 32'd512);
+      reg_write(REG_CTRL, 32'h1);
+      start_all(4000);
     end
-    wait_cycles(corrected_flits / 2);
-    for (int link = 0; link < slice_total; link++) begin
-      if (direct[link].size() == 0) fail($sformatf("link %0d ran dry before the reset", link));
-    end
-    trace_reset(64);
-    for (int link = 0; link < slice_total; link++) direct[link].delete();
-    wait_pclk(6);
-    check_reset_values();
-    reg_write(REG_SKEW_WINDOW, 32'd300);
-    reg_write(REG_SYNC_PERIOD, 32'd512);
-    reg_write(REG_CTRL, 32'h1);
-    start_all(4000);
     quiesce(8000, 1);
     end_case();
   endtask
