@@ -39,6 +39,8 @@ r11  f0f483e  tsm_top     ECO 2   -         -         -       0         -       
 r12  f0f483e  tsm_merger  ECO     +202.3    0         +5.5    0         0       4,500       31,939
 r12  f0f483e  tsm_top     slew    +25.3     0         +7.0    0         11,667  2,053       16,456
 r12  f0f483e  tsm_top     slew 2  +25.4     0         +7.0    0         0       2,053       16,456
+r20  e057fd2  tsm_slice   global  -4.2      -         -       0         -       -           -
+r20  e057fd2  tsm_merger  ECO     +202.3    0         +5.5    0         0       4,500       31,939
 ===  =======  ==========  ======  ========  ========  ======  ========  ======  ==========  ======
 
 The RTL column gives the commit whose RTL the run used. From r3 on, timing

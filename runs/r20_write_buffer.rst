@@ -61,6 +61,9 @@ use. Over the sign-off runs:
    test=backlog         pass   6        10
    PROBES PASS: at most 6 write buffer entries in use, longest link hold 10 cycles
 
+The same figures came from the probe build again at ``945d0d0``, with run
+backlog on every link.
+
 The link was held in 0.34% of the slice cycles of the workload run and
 0.76% of run backlog. With the monitor's limit set to
 ``WRITE_BUFFER_DEPTH`` - 3 in a copy, run backlog failed (``6 write buffer
@@ -113,3 +116,60 @@ same copy showed an older weakness that this change leaves as it is: in run
 order (cases R2.4 and bound_ties) a task settles markers 12 to 13 cycles
 after their acceptance, and they reach their accumulate stage one or two
 cycles after the bound that this assumes; the run passes.
+
+The top's function checks, as CI runs them, were run again in the working
+tree after that (``signoff run signoff/tsm_top.toml --only
+lock,design,bench,coverage,mutants -j 5``): lock, design, bench (16 of 16),
+coverage and mutants passed, with three survivors noted: 13 (bit 4 of
+write buffer entry 5 in slice 2 stuck at 1), 29 (``rst_n`` stuck at 1 in
+``rst_n && flit_write`` of cluster 2's ``last_q`` in slice 3) and the
+known 14. Run backlog now runs the in-turn and the random pattern on every
+link with the free payload bits of each flit the complement of the
+previous flit's (commit ``945d0d0``), and a copy of the RTL with mutant 13
+alone fails it on seeds 1 to 3 (``cluster 16 payload 8000013ee61ed36190,
+expected 8000013ee61ed36180``). Mutant 29 writes a stale last time in the
+first cycle of a reset, and the second cycle clears it (a probe in a copy of
+the RTL showed the value written and 0 a cycle later), so no reset of the
+specification's minimum length shows it; run reset now puts a flit of
+each cluster at its accumulate stage at a reset edge all the same. The same
+function checks run again at ``945d0d0`` (``-j 6``) passed lock, design,
+bench, coverage and mutants, with survivors 14 and 29 alone.
+
+5 B0 transition check and SRAM derate
+=====================================
+
+``make check-slew-b0-LEVEL`` runs the data-net check in both modes at SS,
+TT and FF, and ``make signoff`` calls it on every level (commit
+``586bd4c``). On the A0 merger of this run, read with the B0 constraints
+(a bad input, since A0's limit is 120 ps), it failed at SS and passed at
+TT:
+
+.. code-block:: text
+
+   FAIL  nets over 90 ps at SS        11 of 31449 data nets, allowance 0 (of 31939 cells)
+   note  slowest data net             net7798 100.3 ps
+   pass  nets over 90 ps at TT        0 of 31449 data nets, allowance 0 (of 31939 cells)
+   note  slowest data net             _05820_ 83.5 ps
+
+The top's SDCs derate ``fakeram_256x64`` by 10% where the slices'
+netlists are read with the top's. In the top's own context the cells do
+not exist, and the early check of CI passed the top's ``sdc`` check (23 of
+23 items) with the guarded derate. Flat timing was not run.
+
+6 Layout of the present RTL
+===========================
+
+The build folder was empty at the start of this run, so every level
+starts from synthesis. Merger (RTL unchanged), 6 threads to detailed
+routing and 4 for its ECO round and final stage: 31,939 routed cells, as in
+release 1.0, setup slack on global routes +182.1 ps. Its sign-off
+(``signoff run signoff/tsm_merger.toml -j 4``, started at commit
+``fd461a5``; the bench files changed at ``945d0d0`` while it ran) gave
+SIGNOFF PASS, 28 checks passed, with release 1.0's figures: setup +202.3 ps
+at SS, hold +5.5 ps at FF, cell area 4,500.3 um2, wire length 176,020 um. Slice: 54,305
+synthesized cells; on global routes after repair 0 overflow (M2 47.1%,
+M3 36.5%) and setup -4.2 ps (213 hold buffers, 2,183 s of repair);
+detailed routing had 20,800 violations after its first pass, 3,805 after
+the second and 2,999 after the third, and was stopped there, unfinished,
+with the end of the session. The slice's ECO round, final stage and views,
+the top's A0, B0 of every level and their sign-offs were not run.

@@ -21,8 +21,8 @@ datasheet is [doc/integration.rst](doc/integration.rst).
 ## Release
 
 Release 1.0 is made at commit `93abdbe`, on the RTL before the write buffer
-change below. Its layouts are not those of the present RTL, and no level of
-the present RTL is signed off yet.
+change below. Its slice and top layouts are not those of the present RTL,
+and of the present RTL only the merger's A0 is signed off (run r20).
 
 The present RTL (commit `e057fd2` and later) lets a refill read always take
 its bank and holds the link, not a pop, while the slice's write buffer
@@ -35,8 +35,10 @@ README:
 - the bench, the probe build and `make formal` pass on the present RTL,
   and the top's function checks of CI were run (run r20);
 - the layout of the present RTL was begun and has not ended: the merger's
-  A0 was rebuilt from a clean build folder and the slice's A0 reached
-  detailed routing (run r20); the top's A0, B0 of every level and every
+  A0 (its RTL unchanged) was rebuilt from an empty build folder and gives
+  SIGNOFF PASS, 28 checks, with release 1.0's figures (setup +202.3 ps,
+  hold +5.5 ps), and the slice's A0 reached detailed routing and was
+  stopped there (run r20); the top's A0, B0 of every level and every
   sign-off of the present RTL have not been run, and the figures in the
   table below are those of release 1.0;
 - `make signoff` now also runs the B0 data-net transition check on every
@@ -240,15 +242,28 @@ Open:
   of the net (runs r13 and r16). Its cause was not found. Sign-off's
   routing, DRC (on the merged GDS) and LVS checks pass;
 - thin hold in A0: +1.6 ps at FF in the flat run and +2.9 ps in the slice;
-- surviving mutants (all listed with their reasons in runs r15 and r16):
-  in the slice, a reset term that shows only after a one-edge reset at the
-  slice port (6), a counter saturation that needs 2^32 events (94) and a
-  skid FIFO ready term that changes ready timing but loses no flit (108,
-  proved with SBY, proof not committed); in the merger, LATE_COUNT
-  saturation after 4 x 10^9 late releases (26) and two aging-compare faults
-  that need 2^46 cycles (92, 106, shown by `make formal`); in the top, the
-  order select's bound term (14), whose effect on the merger rests on a
-  reading of its release rule;
+- surviving mutants. The top's mutant check on the present RTL (run r20)
+  left 13 (bit 4 of write buffer entry 5 in slice 2 stuck at 1), 29 (the
+  reset term of cluster 2's last time in slice 3's time corrector) and 14.
+  Run backlog now fills the deeper entries of every slice with both values
+  of each payload bit, and a copy of the RTL with mutant 13 alone fails it;
+  in the mutant check run again after that change, 13 dies and 14 and 29
+  survive (run r20). Mutant 29 changes the last time only in the first cycle of a
+  reset, and the second cycle clears it, so it shows only after a one-edge
+  reset, which the specification's minimum of 64 cycles excludes (a probe
+  in a copy of the RTL saw the stale value written and cleared a cycle
+  later). 14 is the order select's bound term, whose effect on the merger
+  rests on a
+  reading of its release rule (proved with `make formal` to change no
+  order select output but that bound). The slice's and the merger's own
+  mutant checks were not run on the present RTL; on release 1.0's RTL they
+  left, in the slice, a reset term that shows only after a one-edge reset
+  at the slice port (6), a counter saturation that needs 2^32 events (94)
+  and a skid FIFO ready term that changes ready timing but loses no flit
+  (108, proved with SBY, proof not committed), and in the merger LATE_COUNT
+  saturation after 4 x 10^9 late releases (26) and two aging-compare
+  faults that need 2^46 cycles (92, 106, shown by `make formal`); the
+  numbers can differ on the present RTL;
 - survivor 90 of the slice is caught only by the slice's own bench, which
   does not count at a release;
 - in the top's hand-off timing models, the maximum clock tree path of
@@ -287,9 +302,16 @@ on the top, takes the slice and the merger through placement with scan
 stitching, the flow's placed checks and the floorplan and scan target check
 (which walks every chain), then `make reset-random` (about 90 s on two
 threads), and runs `signoff run --early` on every level. `.ci/run` installs
-what it needs and calls it. `.ci/run` passed on a clean clone of commit `bb422cf` with an empty HOME
-in 15 min 54 s, with the mutant check's one survivor listed under Open;
-the commits after it change only this sentence and run r19's excerpts. CI does not run the layout
+what it needs and calls it. `.ci/run` on a clean clone of commit `2a75919` with an empty HOME (run
+r20, 57 min at nice 10 beside layout runs) passed the placement, floorplan,
+reset and early steps, the top's early `sdc` check included, and failed
+its function step on run backpressure, a bench miss mended in commit
+`ac955b0`. After it, the function step's command run in the working tree
+(`signoff run signoff/tsm_top.toml --only lock,design,bench,coverage,mutants
+-j 5`) passed lock, design, bench, coverage and mutants, with the mutant
+check's survivors listed under Open, before and after the bench's last
+change (commit `945d0d0`); CI as a whole was not run again
+before this README. CI does not run the layout
 stages after placement.
 
 `make formal` runs the proofs for surviving mutants in `formal/` (about ten
