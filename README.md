@@ -124,15 +124,16 @@ Closed:
 
 - specification, interface, review table, reference model and the Murphi
   models of the release order (`make model`);
-- full RTL of all three levels, frozen at commit `60633da` with one change
-  after freeze (`f0f483e`, with its reason), with the outline at freeze
+- full RTL of all three levels, frozen at commit `60633da` with two changes
+  after freeze, each with its reason (`f0f483e`, and the write buffer's
+  rule in `e057fd2`), with the outline at freeze
   derived in the specification (section 12.1): slice 181.872 x 99.36 um,
   merger 60.048 x 159.84 um, top 449.712 x 226.80 um;
 - the locked limits with their goals on the outline and the latency, checked
   on all six configurations (`signoff run --only lock` and `signoff lock`
-  pass) and met on the A0 databases: outline 18,070.8 / 9,598.1 /
+  pass) and met on release 1.0's A0 databases: outline 18,070.8 / 9,598.1 /
   101,994.7 um2, latency 16 cycles (run r16);
-- A0 layout of every level, signed off (see Release), with the project's own
+- at release 1.0, A0 layout of every level, signed off (see Release), with the project's own
   checks: scan flush, four-state simulation, flat timing (func setup
   +9.1 ps, hold +1.6 ps; shift hold +1.6 ps), the target checks, the B0
   measurement and the floorplan check (run r13);
@@ -170,7 +171,7 @@ Closed:
   timing with `make flat-timing-b0` (specification, section 15; run r16);
   the round now restores a resized cell's A0 orientation as well as its
   place (run r17);
-- B0 of every level: built by make from a clean clone in the release run
+- at release 1.0, B0 of every level: built by make from a clean clone in the release run
   and SIGNOFF OPEN at each, every check passing but the transition rows of
   the frozen clock tree (and at the top the levels check that follows the
   partitions); own checks, flat timing and the scan flush of the B0
