@@ -170,6 +170,8 @@ at SS, hold +5.5 ps at FF, cell area 4,500.3 um2, wire length 176,020 um. Slice:
 synthesized cells; on global routes after repair 0 overflow (M2 47.1%,
 M3 36.5%) and setup -4.2 ps (213 hold buffers, 2,183 s of repair);
 detailed routing had 20,800 violations after its first pass, 3,805 after
-the second and 2,999 after the third, and was stopped there, unfinished,
-with the end of the session. The slice's ECO round, final stage and views,
-the top's A0, B0 of every level and their sign-offs were not run.
+the second and 2,999 after the third, and ended with 0 (3 h 19 min on 8
+threads, peak 23 GB). The run was stopped in the fill stage that follows,
+with the end of the session, so the slice's routed timing was not read;
+its ECO round, final stage and views, the top's A0, B0 of every level and
+their sign-offs were not run.

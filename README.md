@@ -37,8 +37,8 @@ README:
 - the layout of the present RTL was begun and has not ended: the merger's
   A0 (its RTL unchanged) was rebuilt from an empty build folder and gives
   SIGNOFF PASS, 28 checks, with release 1.0's figures (setup +202.3 ps,
-  hold +5.5 ps), and the slice's A0 reached detailed routing and was
-  stopped there (run r20); the top's A0, B0 of every level and every
+  hold +5.5 ps), and the slice's A0 was detailed-routed with 0 router
+  violations and stopped before its ECO round (run r20); the top's A0, B0 of every level and every
   sign-off of the present RTL have not been run, and the figures in the
   table below are those of release 1.0;
 - `make signoff` now also runs the B0 data-net transition check on every
@@ -189,8 +189,8 @@ Closed:
 Open:
 
 - the present RTL's layouts: the slice's A0 must be built to the end (run
-  r20 stopped it in detailed routing, with 20,800 violations after the
-  router's first pass and no global-route overflow), then the top's A0, B0
+  r20 routed it with no global-route overflow and 0 router violations, and
+  stopped before its ECO round, with setup at -4.2 ps on global routes), then the top's A0, B0
   of every level, the six sign-offs, flat timing of both revisions with the
   slices' SRAMs derated, the own checks and the hand-off. Until then the
   figures of the targets table are release 1.0's;
