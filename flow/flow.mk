@@ -6,6 +6,7 @@ FLOW_LEVELS     := tsm_slice tsm_merger tsm_top
 FLOW_PARTITIONS := tsm_slice tsm_merger
 NUM_CORES       ?= 8
 EARLY_INPUT     ?= placed
+CLOCK_SLEW_INPUT ?= grt
 
 # DFFHQx4 and DFFLQx4 have no scan twin. The platform's own list also bars
 # SDF* and ICG*, which the design needs, and it overwrites any setting in
@@ -35,13 +36,19 @@ flow_threads = $(if $(filter command line,$(origin NUM_CORES)),$(NUM_CORES),$(if
 flow_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(CURDIR)/build/$(1) FLOW_VARIANT=base \
-  NUM_CORES=$(call flow_threads,$(1),$(2)) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  NUM_CORES=$(call flow_threads,$(1),$(2)) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_STAGE_VARS_$(1)_$(2)) \
   $(if $(DESIGN_JSON_$(1)),DESIGN_JSON=$(abspath $(DESIGN_JSON_$(1))))
 
 flow_results = build/$(1)/results/asap7/$(1)/base
 
 # The top repairs its scan chains' nets after stitching
 FLOW_PLACE_HOOKS_tsm_top := flow/tsm_top/post_place.tcl
+
+# The slice mends its trees after the memories join them (clock_leaves.tcl).
+# The stage's setting goes on the command line, since config.mk is an input
+# of every stage from synthesis on.
+FLOW_CTS_HOOKS_tsm_slice := flow/tsm_slice/clock.tcl flow/lib/clock_leaves.tcl
+FLOW_STAGE_VARS_tsm_slice_cts := POST_CTS_TCL=$(CURDIR)/flow/tsm_slice/clock.tcl
 
 # The top feeds its partitions' clock pins itself
 FLOW_CTS_HOOKS_tsm_top := flow/tsm_top/pre_clock.tcl flow/tsm_top/clock.tcl flow/lib/partition_clocks.tcl \
@@ -138,7 +145,7 @@ $(1)_json     = $$(or $$(DESIGN_JSON_$(1)),designs/$(1).json)
 $(1)_rtl      = $$(shell python3 scripts/design_files.py $$($(1)_json) files)
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) eco2-$(1) eco-slew-$(1) final-$(1) \
-  picture-$(1) early-$(1) check-floorplan-$(1)
+  picture-$(1) early-$(1) check-floorplan-$(1) check-clock-slew-$(1)
 
 # Synthesis
 synth-$(1): build/$(1)/synth.v
@@ -288,6 +295,14 @@ build/$(1)/final.png: build/$(1)/final.odb flow/lib/save_image.tcl
 check-floorplan-$(1): build/$(1)/placed.odb
 	$$(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan FLOW_ODB=$(CURDIR)/$$< FLOW_LEVEL=$(1)
+
+# Clock pin transition at TT on the global route's database (or the tree's,
+# or the final one with its extracted wires: CLOCK_SLEW_INPUT=cts or final)
+check-clock-slew-$(1): build/$(1)/$$(CLOCK_SLEW_INPUT).odb
+	$$(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_slew.tcl \
+	  RUN_LOG_NAME_STEM=check_clock_slew_$$(CLOCK_SLEW_INPUT) FLOW_ODB=$(CURDIR)/$$< \
+	  FLOW_SDC=$(CURDIR)/constraints/$(1).func.sdc \
+	  FLOW_SPEF=$$(if $$(filter final,$$(CLOCK_SLEW_INPUT)),$(CURDIR)/build/$(1)/final.spef)
 
 # Sign-off's early checks on the placed database, or with EARLY_INPUT=synth
 # on the netlist
