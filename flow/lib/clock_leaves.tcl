@@ -94,7 +94,7 @@ proc clock_leaves_center {passes} {
       lassign [clock_leaves_xy $driver] sx sy
       set count 1
       foreach iterm [$out getITerms] {
-        if {![$iterm isInputSignal]} continue
+        if {![$iterm isInputSignal] || [string match clkload* [[$iterm getInst] getName]]} continue
         lassign [clock_leaves_xy $iterm] x y
         set sx [expr {$sx + $x}]
         set sy [expr {$sy + $y}]
@@ -113,6 +113,26 @@ proc clock_leaves_center {passes} {
   }
   utl::info FLW 932 [format "clock leaves: %d tree buffers centred in %d passes, last pass's largest move %.1f um" \
     [llength $movable] [expr {min($pass, $passes)}] [expr {double($largest) / $units}]]
+
+  # The builder's dummy loads only add capacitance to a net, so they do not
+  # count in the means above, and each goes beside its driver: left where
+  # the builder put it, one at the far end of a leaf that had moved held
+  # 68.3 ps at TT on global routes (run r22)
+  set dummies 0
+  foreach inst [$block getInsts] {
+    if {![string match clkload* [$inst getName]]} continue
+    set in [[$inst findITerm A] getNet]
+    if {$in eq "NULL"} continue
+    foreach iterm [$in getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      lassign [clock_leaves_xy $iterm] x y
+      set master [$inst getMaster]
+      $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $inst setPlacementStatus PLACED
+      incr dummies
+    }
+  }
+  utl::info FLW 936 "clock leaves: $dummies dummy loads beside their drivers"
 }
 
 # Repeaters from net to the given pins, evenly along the straight line from
