@@ -50,6 +50,12 @@ FLOW_PLACE_HOOKS_tsm_top := flow/tsm_top/post_place.tcl
 FLOW_CTS_HOOKS_tsm_slice := flow/tsm_slice/clock.tcl flow/lib/clock_leaves.tcl
 FLOW_STAGE_VARS_tsm_slice_cts := POST_CTS_TCL=$(CURDIR)/flow/tsm_slice/clock.tcl
 
+# ... and repairs hold in its ECO round, as the top does (FLOW_ECO_HOLD in
+# the top's config.mk): the round's new routes left -17.8 ps of hold at FF
+# on scan paths between write buffer entries in run r21. The setting is
+# part of the round's stamp.
+FLOW_STAGE_VARS_tsm_slice_eco := FLOW_ECO_HOLD=1
+
 # The top feeds its partitions' clock pins itself
 FLOW_CTS_HOOKS_tsm_top := flow/tsm_top/pre_clock.tcl flow/tsm_top/clock.tcl flow/lib/partition_clocks.tcl \
   flow/tsm_top/register_clocks.tcl
@@ -228,7 +234,7 @@ eco-$(1): build/$(1)/eco.odb
 
 build/$(1)/hash/eco: flow-force | build/$(1)/route.odb
 	$$(call flow_stamp,build/$(1)/route.odb flow/lib/eco_repair.tcl flow/lib/drc_cleanup.tcl constraints/$(1).func.sdc \
-	  $$(call flow_route_inputs,$(1)))
+	  $$(call flow_route_inputs,$(1)),$$(FLOW_STAGE_VARS_$(1)_eco))
 
 build/$(1)/eco.odb: build/$(1)/hash/eco
 	$$(call flow_orfs,$(1),eco) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair \
