@@ -11,7 +11,10 @@
 # extracted ones. It lists each clock net with a pin over the limit and
 # fails on any, on a line of the report that it cannot read, and on a
 # database without a clock tree. It is the flow's own early look, not
-# sign-off's clocks check.
+# sign-off's clocks check, and it holds every pin of the clock nets, the
+# port's net included: on the merger's signed-off final it fails on
+# clkbuf_0_trace_clk/A, 68.3 ps on the port's 1-load net (run r22), where
+# sign-off's clocks check passes.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 
