@@ -41,6 +41,7 @@ r12  f0f483e  tsm_top     slew    +25.3     0         +7.0    0         11,667  
 r12  f0f483e  tsm_top     slew 2  +25.4     0         +7.0    0         0       2,053       16,456
 r20  e057fd2  tsm_slice   global  -4.2      -         -       0         -       -           -
 r20  e057fd2  tsm_merger  ECO     +202.3    0         +5.5    0         0       4,500       31,939
+r22  e057fd2  tsm_slice   global  +0.4      -         -       0         -       -           -
 ===  =======  ==========  ======  ========  ========  ======  ========  ======  ==========  ======
 
 The RTL column gives the commit whose RTL the run used. From r3 on, timing
@@ -63,7 +64,8 @@ top's r12 row is sign-off's on the database of its slew stage (commit
 8a23a1d), whose DRC errors (in 207 of 1,035 windows) come from the router
 patches that the stage lost; its "slew 2" row, sign-off's on the stage run
 again with the flow of 83c08ca (SIGNOFF PASS). The merger's RTL did
-not change between 3cf1904 and 198e475. Run r1 used a working copy that was
+not change between 3cf1904 and 198e475. The slice's r20 and r22 global rows give
+the flow's own setup slack at SS on the global route after its repair. Run r1 used a working copy that was
 not committed.
 
 2 Records
@@ -152,6 +154,10 @@ not committed.
 * r21_slice_a0.rst: the partitions' mutant checks on the present RTL (two
   write buffer survivors caught by a new case, one argued and one proved
   equivalent); the slice's A0 on the present RTL.
+* r22_slice_clock_tree.rst: the slice's clock trees mended in their own
+  stage (buffers centred on their loads, the SRAMs and the port fed
+  through depth-keeping repeaters); the slice's layout again from the
+  tree; the merger's B0 on the present RTL.
 
 The pictures of the placed levels are in pictures/ and short report excerpts
 in excerpts/. The pictures of the routed partitions are written by

@@ -42,10 +42,10 @@ README:
   checks fail: setup -8.6 ps at SS on 3 endpoints, hold -17.8 ps at FF on
   37 scan paths between the write buffer entries' gated clocks, and 55
   clock pins over the 60 ps limit at TT (123.5 ps at worst) on long leaf
-  nets of those clocks. Sizing or splitting those nets on the routed
-  database did not get there, so the slice's clock tree is to be built
-  again with short leaf nets. The top's A0, B0 of every
-  level and every sign-off of the present RTL have not been run, and the
+  nets of those clocks. The slice's layout is being built again from a
+  mended clock tree (run r22, see Status). The merger's B0 gives SIGNOFF
+  OPEN under its transition rows alone (run r22). The top's A0, B0 of the
+  slice and the top and their sign-offs have not been run, and the
   figures in the table below are those of release 1.0;
 - `make signoff` now also runs the B0 data-net transition check on every
   level in both modes at SS, TT and FF, and the top's SDCs derate the
@@ -195,14 +195,27 @@ Closed:
 
 Open:
 
-- the present RTL's layouts: the slice's A0 must be closed (run r21: after
-  its first ECO round, setup -8.6 ps at SS, hold -17.8 ps at FF, 55 clock
-  pins over 60 ps at TT on the leaf nets of the write buffer entries'
-  gated clocks, whose flip-flops spread over the slice; its clock tree must
-  be built again with short leaf nets), then the top's A0, B0
-  of every level, the six sign-offs, flat timing of both revisions with the
-  slices' SRAMs derated, the own checks and the hand-off. Until then the
-  figures of the targets table are release 1.0's;
+- the present RTL's layouts. The slice's A0 of run r21 failed sign-off
+  (setup -8.6 ps at SS, hold -17.8 ps at FF, 55 clock pins over 60 ps at
+  TT): the tree builder had left the write buffer entries' gated trees in
+  a channel between the SRAMs, with leaf nets of up to 70 um. Its tree
+  stage now moves every tree buffer to the mean of its driver and loads,
+  feeds the SRAMs' clock buffers and the clock port through repeaters
+  that keep the tree's depth (`flow/lib/clock_leaves.tcl`), and its ECO
+  round repairs hold. On the new tree and its global route no clock pin is
+  over 60 ps at TT (52.5 ps at worst), with no overflow and setup +0.4 ps
+  at SS in the flow's own timing (run r22, commit `ba6979c`); detailed
+  routing was running when this was written, and the ECO round, final and
+  sign-off have not run. Then the top's A0, B0 of the slice and the top,
+  the six sign-offs, flat timing of both revisions with the slices' SRAMs
+  derated, the own checks and the hand-off. Until then the figures of the
+  targets table are release 1.0's;
+- `make check-clock-slew-LEVEL` (new in run r22) reads every pin of the
+  clock nets at TT on global routes or extracted wires. It fails on run
+  r21's slice tree (74 pins on 11 nets) and also on the merger's
+  signed-off final, where the port's net reaches `clkbuf_0_trace_clk/A`
+  at 68.3 ps, a pin that sign-off's clocks check passes. It is not part of
+  `make signoff`;
 - the specification's planned size (section 1.1) still gives the routed
   and planned counts of release 1.0's slice, and the integration datasheet
   its cell figures; the slice's synthesized count of the present RTL is
@@ -214,9 +227,12 @@ Open:
   in a copy of the bench that recorded the real cycles); the run passes. A
   flit's exact timing is judged by its own cluster's queue alone, not by a
   flit of another cluster that may be held ahead of it on the link;
-- the B0 transition rows (below) were written for release 1.0's databases;
-  whether they still hold is known only after B0 is built on the present
-  RTL;
+- the B0 transition rows (below) were written for release 1.0's
+  databases. The merger's B0 on the present RTL gives SIGNOFF OPEN under
+  its two rows alone (`clkbuf_0_trace_clk/A` 91.34 ps at SS in both
+  modes), and `make check-slew-b0-tsm_merger` passes in both modes at SS,
+  TT and FF with no data net over 90 ps (run r22). The slice's and the
+  top's rows are known only after their B0 is built on the present RTL;
 - B0 transition at every level (signoff/pending, `tool:`): with
   propagated clocks the timer holds every pin of the clock network to the
   data-path transition limit that the B0 constraints set
@@ -316,8 +332,10 @@ stitching, the flow's placed checks and the floorplan and scan target check
 threads), and runs `signoff run --early` on every level. `.ci/run` installs
 what it needs and calls it. `.ci/run` on a clean clone of commit `76c4aea` with an empty HOME
 passed in 41 min (run r21, at nice 10 beside other runs); the later
-commits change the run record, the README, the excerpts and a picture only. CI does not run the layout
-stages after placement.
+commits change the run records, the README, the excerpts, a picture, the
+slice's tree and ECO stages and the new `make check-clock-slew-LEVEL`, and
+.ci/run was not run again on them. CI does not run the layout stages after
+placement.
 
 `make formal` runs the proofs for surviving mutants in `formal/` (about ten
 minutes, outside CI). Besides the proofs it runs the order select against
