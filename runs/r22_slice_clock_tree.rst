@@ -106,8 +106,10 @@ The slice's ECO round now repairs hold as the top's does
 (``FLOW_STAGE_VARS_tsm_slice_eco``, commit ``ba6979c``), since run r21's
 round left -17.8 ps at FF on scan paths between entries.
 
-Detailed routing (8 threads) started at 16:13 UTC on the global route's
-database.
+Detailed routing (8 threads) on the global route's database ended with 0
+violations in 2 h 15 min (peak 22.1 GB), against 3 h 19 min in run r20;
+the fill stage followed. Sign-off was not run on this routed database,
+whose timing the ECO round repairs.
 
 4 The merger's B0 on the present RTL
 ====================================
@@ -119,3 +121,19 @@ at 91.34 ps at SS in both modes, as in run r16. Its figures: setup
 +200.5 ps, hold +5.4 ps, 1.92% of cells changed from A0. ``make
 check-slew-b0-tsm_merger`` passes in both modes at SS, TT and FF: 0 of
 31,999 data nets over 90 ps.
+
+The round's log in the build folder was incomplete (run r21), so the
+merger's B0 ECO round was run again from its stamp (``make
+b0-views-tsm_merger``, 4 threads). Its database came out equal byte for
+byte to run r21's (the same SHA-256), so the later B0 stages' stamps held
+and nothing after the round was built again; the round's log is now whole.
+
+5 Not run or not finished
+=========================
+
+- The slice's ECO round (now with hold repair) was started at 19:31 UTC on
+  the routed database and had not ended when this record was written; the
+  slice's final, views and sign-off, the top's A0, B0 of the slice and
+  the top, their sign-offs, flat timing of both revisions and the
+  hand-off have not run on the present RTL.
+- ``.ci/run`` was not run on the commits of this run.

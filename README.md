@@ -204,9 +204,9 @@ Open:
   that keep the tree's depth (`flow/lib/clock_leaves.tcl`), and its ECO
   round repairs hold. On the new tree and its global route no clock pin is
   over 60 ps at TT (52.5 ps at worst), with no overflow and setup +0.4 ps
-  at SS in the flow's own timing (run r22, commit `ba6979c`); detailed
-  routing was running when this was written, and the ECO round, final and
-  sign-off have not run. Then the top's A0, B0 of the slice and the top,
+  at SS in the flow's own timing, and detailed routing ends with 0
+  violations (run r22, commit `ba6979c`). Its ECO round was running when
+  this was written; its final and sign-off have not run. Then the top's A0, B0 of the slice and the top,
   the six sign-offs, flat timing of both revisions with the slices' SRAMs
   derated, the own checks and the hand-off. Until then the figures of the
   targets table are release 1.0's;
