@@ -131,7 +131,7 @@ and nothing after the round was built again; the round's log is now whole.
 5 Not run or not finished
 =========================
 
-- The slice's ECO round (now with hold repair) was started at 19:31 UTC on
+- The slice's ECO round (now with hold repair) was started at 19:29 UTC on
   the routed database and had not ended when this record was written; the
   slice's final, views and sign-off, the top's A0, B0 of the slice and
   the top, their sign-offs, flat timing of both revisions and the
